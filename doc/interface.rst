@@ -1,0 +1,489 @@
+Opaleye-CSIRX interface
+=======================
+
+Opaleye-CSIRX receives CSI-2 packets from eight D-PHY sensor ports and delivers unpacked
+pixels on one 256-bit AXI4-Stream output. Software configures it and reads its error
+counters through a request/acknowledge register port. This document gives everything that
+can be seen at the block's pins, so that the block can be verified from it alone.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Reset (asynchronous assert, active low)
+     - Logic
+   * - ``clk_core``
+     - 1.125 GHz
+     - ``core_rst_n``
+     - arbiter, engine, context store, output stream, FIFO read sides, counters
+   * - ``pN_byte_clk`` (N = 0 to 7)
+     - 312.5 MHz
+     - ``pN_rst_n``
+     - lane alignment, beat packing and FIFO write side of port N
+   * - ``reg_clk``
+     - 200 MHz
+     - ``reg_rst_n``
+     - register file and the register port
+
+All clocks are asynchronous to each other. A byte clock may stop at any time (sensor absent
+or clock lane in LP) and nothing on the core or register side waits for it.
+
+Every reset is asserted asynchronously and released synchronously inside the block. The
+minimum assertion length of each reset is 16 cycles of the slowest running clock that it
+must clear, which is 80 ns for every reset when ``reg_clk`` runs at 200 MHz. The derivation
+is in the specification (section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect when asserted alone
+   * - ``pN_rst_n``
+     - Port N's byte side is cleared. The core side treats port N as in reset: its FIFO is
+       emptied, its credits are cleared, its beats in flight in the engine are discarded
+       with their context write-back, and its 16 contexts become invalid. A packet of port N
+       that has already put words on the output is ended by one word with no bytes kept,
+       ``m_axis_tlast`` and the packet error flag. Other ports are not affected.
+   * - ``core_rst_n``
+     - The arbiter, the engine, every context, the output stage and every FIFO are cleared.
+       ``m_axis_tvalid`` is low during reset. Each port's byte side is also held in reset
+       and drops its input until the first start of transmission after the reset ends.
+       Counter reads answered during the reset return zero.
+   * - ``reg_rst_n``
+     - Every register returns to its default, and the defaults are sent again to the core
+       and byte sides. ``reg_ack`` stays low during reset.
+
+A port is out of reset only after its byte clock has run: after ``pN_rst_n`` or
+``core_rst_n`` the core side waits for a reset-done flag from the byte side, so a port whose
+byte clock is stopped stays in reset and is never granted.
+
+Ports
+-----
+
+Sensor port N (N = 0 to 7), D-PHY PPI on ``pN_byte_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``pN_byte_clk``
+     - in
+     - 1
+     - byte clock from the PHY, 312.5 MHz
+   * - ``pN_rst_n``
+     - in
+     - 1
+     - port reset
+   * - ``pN_rx_byte_hs``
+     - in
+     - 32
+     - lane k byte in bits 8k+7:8k
+   * - ``pN_rx_valid_hs``
+     - in
+     - 4
+     - lane k byte valid
+   * - ``pN_rx_active_hs``
+     - in
+     - 4
+     - lane k is in an HS burst
+   * - ``pN_rx_sync_hs``
+     - in
+     - 4
+     - lane k presents the first byte after the sync sequence
+   * - ``pN_rx_err_sot_sync_hs``
+     - in
+     - 4
+     - lane k start-of-transmission sync error
+
+Output stream on ``clk_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``, ``core_rst_n``
+     - in
+     - 1
+     - core clock and reset
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - word valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - word accepted when high with ``m_axis_tvalid``
+   * - ``m_axis_tdata``
+     - out
+     - 256
+     - pixel lane k in bits 16k+15:16k
+   * - ``m_axis_tkeep``
+     - out
+     - 32
+     - byte enables, lane k in bits 2k+1:2k
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - last word of a line
+   * - ``m_axis_tuser``
+     - out
+     - 49
+     - word attributes, see below
+
+Register port on ``reg_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``reg_clk``, ``reg_rst_n``
+     - in
+     - 1
+     - register clock and reset
+   * - ``reg_req``
+     - in
+     - 1
+     - access request, held until ``reg_ack``
+   * - ``reg_we``
+     - in
+     - 1
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 12
+     - byte address, bits 1:0 ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - one-cycle acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` is high
+
+Scan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable, also opens every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     - 1 in test: holds the reset synchronizers released
+   * - ``scan_in``
+     - in
+     - 25
+     - chain inputs: 0 to 15 on ``clk_core``, 16 to 23 on ``p0_byte_clk`` to ``p7_byte_clk``,
+       24 on ``reg_clk``
+   * - ``scan_out``
+     - out
+     - 25
+     - chain outputs, low until the chains are stitched
+
+In functional use ``scan_en`` and ``scan_mode`` are tied low.
+
+Sensor ports
+------------
+
+A lane takes part in a burst when its ``rx_active_hs`` is high. The port uses lanes 0 to L-1,
+where L is the lane count of ``PORT_CFG`` (1, 2 or 4); the other lanes are ignored. Each lane
+raises ``rx_sync_hs`` together with ``rx_valid_hs`` for its first byte, and then presents one
+byte in every cycle in which ``rx_valid_hs`` is high. The lanes' first bytes may arrive up to
+3 byte clocks apart, and the port removes this skew. The packet's bytes are distributed over
+the lanes in turn: byte i is on lane i mod L. A lane's burst ends when its
+``rx_active_hs`` falls, and lanes may end one byte apart, as the packet length dictates.
+
+Each HS burst carries exactly one packet. The packet's end is the end of the burst, so its
+real length is the number of bytes received. A burst in which any used lane reports
+``rx_err_sot_sync_hs``, or in which a used lane has not synchronized 3 byte clocks after the
+first, is dropped and counted in ``SOT_ERR``. Bytes that arrive before ``PORT_CFG`` is taken
+or while the port is in reset are dropped, burst by burst: a burst already started when the
+port leaves reset is dropped whole.
+
+Each port buffers 64 beats of 16 bytes. A packet that finds the buffer full loses its
+remaining bytes, is counted in ``OVERFLOW`` and reaches the output with the packet error flag.
+Packets after it are accepted as soon as there is room.
+
+Packets
+-------
+
+A packet starts with a 4-byte header: byte 0 is the data identifier (``DI``), bytes 1 and 2
+the word count (``WC``, low byte first), byte 3 the ECC byte. The data type is ``DI[5:0]``.
+The virtual channel is ``{ECC[7:6], DI[7:6]}``, so ``ECC[7:6]`` are the two VCX bits.
+``ECC[5:0]`` protect the 26 bits D0 to D25, where D0 to D23 are bytes 0 to 2 (D0 is
+``DI[0]``) and D24, D25 are ``ECC[6]``, ``ECC[7]``. Parity bit Pj is the XOR of every data
+bit whose syndrome column has bit j set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Syndrome columns (hex), in bit order
+   * - D0 to D7
+     - 07 0B 0D 0E 13 15 16 19
+   * - D8 to D15
+     - 1A 1C 23 25 26 29 2A 2C
+   * - D16 to D23
+     - 31 32 34 38 1F 2F 37 3B
+   * - D24, D25
+     - 3D 3E
+
+The syndrome is the received ECC[5:0] XOR the parity computed over the received bits. A
+syndrome equal to a data column flips that bit and counts ``ECC_CORR``. A syndrome with one
+bit set is an error in the ECC itself, which also counts ``ECC_CORR`` and changes no data bit.
+Any other non-zero syndrome is uncorrectable: the packet is dropped and counted in
+``ECC_ERR``.
+
+A data type below 10h is a short packet of exactly 4 bytes. Frame start (00h) and frame end
+(01h) carry the frame number in ``WC``, and line start (02h) and line end (03h) the line
+number. Other short packets (04h to 0Fh) are accepted and ignored. A long packet has ``WC``
+payload bytes followed by a 2-byte CRC, low byte first. The CRC is CRC-16 with polynomial
+x^16 + x^12 + x^5 + 1, seed FFFFh, bits taken least significant first and no final inversion
+(the check value of the ASCII string "123456789" is 6F91h). A long packet whose CRC does not
+match is delivered with the packet error flag and counted in ``CRC_ERR``.
+
+A long packet whose real length is not ``WC`` + 6 is counted in ``LEN_ERR`` and delivered
+with the packet error flag. When it is shorter, the line ends with the bytes received, all
+taken as payload, and no CRC is checked. When it is longer, the bytes beyond ``WC`` + 6 are
+ignored. A packet on a virtual channel whose bit in ``VC_ENABLE`` is clear is dropped and
+counted in ``VC_DROP``. A long packet of a data type not listed below is dropped and counted
+in ``DT_DROP``. Dropped packets produce no output.
+
+Pixel formats
+-------------
+
+Every component is placed LSB-aligned in a 16-bit container, one per pixel lane, in the
+order received.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - DT
+     - Group
+     - Components
+   * - RAW8
+     - 2Ah
+     - 1 byte
+     - each byte
+   * - RAW10
+     - 2Bh
+     - 5 bytes, 4 pixels
+     - pixel i is ``{B[i], B[4][2i+1:2i]}``
+   * - RAW12
+     - 2Ch
+     - 3 bytes, 2 pixels
+     - pixel i is ``{B[i], B[2][4i+3:4i]}``
+   * - RAW14
+     - 2Dh
+     - 7 bytes, 4 pixels
+     - pixel i is ``{B[i], L[6i+5:6i]}`` with ``L = {B[6], B[5], B[4]}``
+   * - RAW16
+     - 2Eh
+     - 2 bytes, 1 pixel
+     - ``{B[1], B[0]}``
+   * - YUV422 8-bit
+     - 1Eh
+     - 1 byte
+     - each byte (U, Y, V, Y order as received)
+   * - RGB888
+     - 24h
+     - 1 byte
+     - each byte (B, G, R order as received)
+
+B[j] is byte j of the group. A payload that does not end on a whole group leaves its last
+bytes in the residue, and they are discarded at the end of the line.
+
+Output stream
+-------------
+
+The output carries one line per long packet. A word holds up to P components, where P is
+``PIXEL_LANES`` (16 in this design), in pixel lanes 0 to P-1; lanes P to 15 are never kept.
+Every word except a line's last is full. The lanes of a word that are kept are
+contiguous from lane 0, and both bytes of a lane are kept or neither.
+
+``m_axis_tuser`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - port
+     - sensor port
+   * - 6:3
+     - vc
+     - virtual channel
+   * - 12:7
+     - dt
+     - data type of the packet
+   * - 13
+     - frame_start
+     - frame start short packet (word with no bytes kept)
+   * - 14
+     - frame_end
+     - frame end short packet (word with no bytes kept)
+   * - 15
+     - line_start
+     - first word of a line
+   * - 16
+     - packet_error
+     - the line's packet had an error; set only with ``m_axis_tlast``
+   * - 32:17
+     - frame
+     - frame number of the channel's last frame start
+   * - 48:33
+     - line
+     - line number
+
+A frame start or frame end packet produces one word with no bytes kept, ``m_axis_tlast`` low,
+its flag set and the frame number from the packet. The line number of such a word is zero.
+Line numbers count long packets of the channel since its frame start, from 1, unless line
+sync is enabled for the channel. With line sync, a line start packet produces no word but
+sets the line number, and the line spans every long packet up to the channel's line end
+packet. Its first word carries ``line_start``, and the line end produces the line's last
+word: the held partial word, or a word with no bytes kept when nothing is held. Each of a
+line's words carries the same port, vc, dt, frame and line fields.
+
+A line's last word carries ``m_axis_tlast``, and ``packet_error`` when any of its packets had
+a CRC, length or overflow error, or ended by a port reset. The last word is sent only once
+the packet's end and CRC have been processed. When the payload's last component fills a word
+and the CRC has not yet arrived, that word is sent without ``m_axis_tlast``, and the line is
+then ended by a word with no bytes kept, ``m_axis_tlast`` and the packet error flag as found.
+
+Words of one context (port and virtual channel) keep their order. Words of different
+contexts interleave at packet or burst boundaries. The port holds ``m_axis_tvalid`` and every
+other output stable until the word is taken.
+
+Register map
+------------
+
+An access starts when ``reg_req`` is high and the previous access has finished. The
+register side answers with ``reg_ack`` high for one cycle, with ``reg_rdata`` valid in that
+cycle for a read. The requester holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` until
+``reg_ack`` and lowers ``reg_req`` in the cycle after it; ``reg_req`` must be low for at least
+one cycle between accesses. Writes are acknowledged within 3 ``reg_clk`` cycles and never
+wait for another clock. Reads of counters and performance figures cross to the core clock
+and are acknowledged within 16 ``reg_clk`` cycles. Unmapped addresses read zero, and writes
+to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 000h
+     - ``ID``
+     - RO
+     - 43535258h
+     - block identifier
+   * - 004h
+     - ``PARAMS``
+     - RO
+     - 00000810h
+     - 7:0 pixel lanes, 11:8 ports
+   * - 010h
+     - ``PERF_CTRL``
+     - WO
+     - n/a
+     - writing bit 0 clears the four performance registers
+   * - 014h
+     - ``PERF_CYCLES``
+     - RO
+     - 0
+     - core cycles of backlog (see below)
+   * - 018h
+     - ``PERF_BEATS``
+     - RO
+     - 0
+     - beats accepted at the engine input in backlog cycles
+   * - 01Ch
+     - ``PERF_LATENCY``
+     - RO
+     - 0
+     - 7:0 worst grant latency, 15:8 worst engine latency, in core cycles
+   * - 100h + 40h N
+     - ``PORT_CFG``
+     - RW
+     - 00000002h
+     - 1:0 lane count (0: 1 lane, 1: 2 lanes, 2 and 3: 4 lanes)
+   * - 104h + 40h N
+     - ``VC_ENABLE``
+     - RW
+     - 0000FFFFh
+     - 15:0 virtual channel enables
+   * - 108h + 40h N
+     - ``LINE_SYNC``
+     - RW
+     - 00000000h
+     - 15:0 line sync per virtual channel
+   * - 120h + 40h N + 4i
+     - counter i
+     - RO, write clears
+     - 0
+     - 15:0 saturating count
+
+The counters of port N, i = 0 to 7: ``ECC_CORR``, ``ECC_ERR``, ``CRC_ERR``, ``LEN_ERR``,
+``VC_DROP``, ``DT_DROP``, ``OVERFLOW``, ``SOT_ERR``. Each counts packets and stops at FFFFh.
+
+Configuration writes are acknowledged at once. ``VC_ENABLE`` and ``LINE_SYNC`` take effect in
+the core within 16 ``reg_clk`` cycles, at a packet boundary of each channel. ``PORT_CFG`` is
+taken by the byte side at the next start of transmission after it arrives, and the latest
+value written is always the one that arrives, also when several writes are made while the
+byte clock is stopped. A read of a configuration register returns the last value written.
+
+Where requests meet:
+
+- A counter read in the cycle in which the counter increments returns the value before the
+  increment.
+- A counter write in the cycle in which the counter increments leaves it at 1.
+- A configuration write while packets flow takes effect at the next packet boundary of the
+  channel (core) or the next burst (byte side). A packet in progress keeps the configuration
+  it started with.
+- ``PERF_CTRL`` clear in a cycle in which the figures change leaves them cleared, with that
+  cycle's beat not counted.
+
+Performance figures
+-------------------
+
+``PERF_CYCLES`` counts core cycles in which every port holds at least 8 beats that have
+not been granted and ``m_axis_tready`` is high. ``PERF_BEATS`` counts beats accepted at the
+engine input in those cycles. Both are 32-bit and wrap. The engine rate in Gbps is
+144 x ``PERF_BEATS`` / ``PERF_CYCLES``.
+
+``PERF_LATENCY`` holds two maxima, taken over events in which the engine hold was not
+asserted during the previous 16 cycles. The grant latency is the number of core cycles
+from a grant being registered to the burst's first beat being registered at the engine
+input. The engine latency is the number of cycles from a beat being registered at the
+engine input to the output word that it completes first being presented on
+``m_axis_tvalid`` with ``m_axis_tready`` high.

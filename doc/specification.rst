@@ -1,0 +1,171 @@
+Opaleye-CSIRX specification
+===========================
+
+Opaleye-CSIRX is the camera subsystem's CSI-2 receiver. Eight sensor ports each take a
+four-lane D-PHY PPI on their own byte clock, pack the stream into 16-byte beats and write
+them into a dual-clock FIFO. One shared stream engine on the core clock reads the FIFOs in
+granted bursts, decodes and checks packets, and unpacks pixels onto a 256-bit AXI4-Stream
+output. Per-stream state lives in 128 contexts held in SRAM macros, so the engine can switch
+between ports and virtual channels every burst. The block is one flat ASAP7 design at
+1.125 GHz. What is seen at the pins is in the interface document; this document gives the
+plan behind it.
+
+Units and their interfaces
+--------------------------
+
+Every unit is one module in one file under ``rtl/``. The top level ``csirx`` only
+instantiates units and wires them. Widths below are at the default ``PIXEL_LANES`` of 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``csirx_lane_align`` (x8)
+     - byte
+     - waits for sync on each used lane, removes up to 3 cycles of lane skew, merges 1, 2
+       or 4 lanes into up to 4 bytes a cycle, drops bursts with SoT errors
+   * - ``csirx_beat_pack`` (x8)
+     - byte
+     - packs merged bytes into 16-byte beats, a packet starting on a new beat, and tags
+       each beat
+   * - ``csirx_port_fifo`` (x8)
+     - byte, core
+     - 64 beats in two ``csirx_fifo_ram``, the tag array in flops, Gray pointers, overflow
+       handling, reset-done, the core-side read address and read station
+   * - ``csirx_arbiter``
+     - core
+     - credit count per port, round-robin grant of bursts of up to 8 beats
+   * - ``csirx_read_merge``
+     - core
+     - AND-OR merge of the eight read buses, one merge station per half
+   * - ``csirx_hdr_decode``
+     - core
+     - header ECC correction and detection, field extraction
+   * - ``csirx_crc16``
+     - core
+     - CRC-16 over up to 16 bytes a cycle
+   * - ``csirx_ctx_store``
+     - core
+     - 128 contexts in six ``csirx_ctx_ram``, prefetch, write-back, valid bits
+   * - ``csirx_unpack``
+     - core
+     - residue plus beat to ``PIXEL_LANES`` components
+   * - ``csirx_out_pack``
+     - core
+     - partial word merge, full and last words
+   * - ``csirx_out_stage``
+     - core
+     - output register, skid buffer, ``m_axis_tready`` capture, the engine hold
+   * - ``csirx_engine``
+     - core
+     - the engine pipeline from E0 to the output stage, built from the units above
+   * - ``csirx_regs``
+     - reg, core, byte
+     - register map, configuration hand-off, counters, performance figures
+   * - ``csirx_sync``
+     - any
+     - two-flop synchronizer
+   * - ``csirx_reset_sync``
+     - any
+     - asynchronous assert, synchronous release, ``scan_mode`` bypass
+   * - ``csirx_clock_gate``
+     - any
+     - ICG wrapper with test enable
+   * - ``csirx_fifo_ram``
+     - byte, core
+     - ``fakeregfile_64x64`` wrapper
+   * - ``csirx_ctx_ram``
+     - core
+     - ``fakeregfile_128x64`` wrapper
+
+Beat format
+~~~~~~~~~~~
+
+A beat is 128 bits of stream, byte 0 in bits 7:0, with a 7-bit tag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``sop``
+     - first beat of a packet
+   * - ``eop``
+     - last beat of a packet
+   * - ``err``
+     - the packet lost bytes to an overflow (set on its last beat)
+   * - ``bytes[3:0]``
+     - bytes used in an ``eop`` beat, 0 meaning 16; 0 on other beats
+
+A packet always starts on a new beat. When a packet overflows, the byte side drops its
+remaining bytes and writes one beat tagged ``eop`` and ``err`` as soon as there is room.
+
+Front end interfaces (core clock)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read pipeline is G0 grant register, G1 tile read address and read enable, G2 macro read,
+G3 tile read station, G4 merge station, E0 engine input register. With no hold a grant
+registered in cycle t puts the burst's first beat into E0 at t+5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``port_avail[n][6:0]``
+     - port_fifo, arbiter
+     - beats written and not yet read-issued, through one station
+   * - ``port_ready[n]``
+     - port_fifo, arbiter, engine
+     - port is out of reset and its reset-done has arrived
+   * - ``grant_valid``, ``grant_port[2:0]``, ``grant_len[3:0]``
+     - arbiter, port_fifo, engine
+     - G0 register; a burst of ``grant_len`` beats (1 to 8)
+   * - ``rd_valid``, ``rd_data[127:0]``, ``rd_tag[6:0]``, ``rd_first``
+     - port_fifo, read_merge
+     - G3 read station; zero when not valid; ``rd_first`` marks a burst's first beat
+   * - ``in_valid``, ``in_data``, ``in_tag``, ``in_port[2:0]``, ``in_first``
+     - read_merge, engine
+     - OR of the two G4 merge stations, registered at E0 inside the engine
+   * - ``hold``
+     - engine, arbiter, port_fifo, read_merge
+     - registered; while high nothing from G0 to G4 changes and every ``ren_in`` is low
+
+The arbiter grants back to back: after a grant of L beats in cycle t the next grant is in
+cycle t+L, so the read bus carries a beat every cycle while ports hold credits.
+
+Engine interfaces (core clock)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``port_flush[7:0]``
+     - engine out
+     - port n's beats are still being discarded after its reset; the port stays in reset
+       for the front end until this clears
+   * - ``vc_enable[n][15:0]``, ``line_sync[n][15:0]``
+     - in, from regs
+     - configuration, stable between hand-offs
+   * - ``event_valid[5:0]``, ``event_port[5:0][2:0]``
+     - engine out
+     - one pulse per packet for ``ECC_CORR``, ``ECC_ERR``, ``CRC_ERR``, ``LEN_ERR``,
+       ``VC_DROP``, ``DT_DROP``
+   * - ``perf_accept``
+     - engine out
+     - a beat was accepted at E0
+   * - ``perf_first``
+     - engine out
+     - that beat was a burst's first
+   * - ``perf_lat_valid``, ``perf_lat[7:0]``
+     - engine out
+     - engine latency of a word presented on the output with ``m_axis_tready`` high
+
+``OVERFLOW`` and ``SOT_ERR`` events come from each port's byte side as toggles through
+``csirx_sync``, detected in the core domain.
