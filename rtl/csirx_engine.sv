@@ -1,0 +1,1228 @@
+// Stream engine. Beats are registered at E0, have their header decoded and their bytes
+// counted per port into E1, and merge with their context's line state into E2. The
+// unpacker (E3, E4), the packer (E3 to E6) and the output stage follow. Each part of a
+// context loops in its own stage and takes the newest copy of the context from a later
+// stage, the last write of its group, or the macro read issued one cycle before.
+module csirx_engine #(
+  parameter int PIXEL_LANES = 16
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         in_valid,
+  input  logic [127:0] in_data,
+  input  logic [6:0]   in_tag,
+  input  logic [2:0]   in_port,
+  input  logic         in_first,
+
+  // The context is read at E0, one cycle ahead of the merge, so the grant is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         grant_valid,
+  input  logic [2:0]   grant_port,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         hold,
+
+  input  logic [7:0]   port_reset,
+  output logic [7:0]   port_flush,
+
+  input  logic [127:0] vc_enable,
+  input  logic [127:0] line_sync,
+
+  output logic [5:0]   event_valid,
+  output logic [17:0]  event_port,
+
+  output logic         perf_accept,
+  output logic         perf_first,
+  output logic         perf_lat_valid,
+  output logic [7:0]   perf_lat,
+
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+  output logic [255:0] m_axis_tdata,
+  output logic [31:0]  m_axis_tkeep,
+  output logic         m_axis_tlast,
+  output logic [48:0]  m_axis_tuser
+);
+
+  localparam int P = PIXEL_LANES;
+  localparam int RESIDUE_BYTES = (P < 16) ? 10 : 6;
+  localparam int RESIDUE_INDEX = $clog2(RESIDUE_BYTES + 1);
+  localparam int BEAT = 146;
+  localparam int MERGE_BITS = 43;
+  localparam int UNPACK_BITS = 53;
+
+  // Data type to unpacking class
+  function automatic logic [2:0] class_of(input logic [5:0] data_type);
+    case (data_type)
+      6'h2B: class_of = 3'd1;
+      6'h2C: class_of = 3'd2;
+      6'h2D: class_of = 3'd3;
+      6'h2E: class_of = 3'd4;
+      default: class_of = 3'd0;
+    endcase
+  endfunction
+
+  function automatic logic supported(input logic [5:0] data_type);
+    case (data_type)
+      6'h1E, 6'h24, 6'h2A, 6'h2B, 6'h2C, 6'h2D, 6'h2E: supported = 1'b1;
+      default: supported = 1'b0;
+    endcase
+  endfunction
+
+  // Whole groups of a window of 0 to 31 bytes, at most one word of components, as a
+  // constant table: {bytes consumed, components, residue} for each class and window
+  localparam int STEP_BITS = 14;
+
+  function automatic logic [5*32*STEP_BITS-1:0] build_steps();
+    logic [5*32*STEP_BITS-1:0] table_bits;
+    for (int c = 0; c < 5; c++) begin
+      int group_bytes;
+      int group_components;
+      case (c)
+        0: begin
+          group_bytes = 1;
+          group_components = 1;
+        end
+        1: begin
+          group_bytes = 5;
+          group_components = 4;
+        end
+        2: begin
+          group_bytes = 3;
+          group_components = 2;
+        end
+        3: begin
+          group_bytes = 7;
+          group_components = 4;
+        end
+        default: begin
+          group_bytes = 2;
+          group_components = 1;
+        end
+      endcase
+      for (int w = 0; w < 32; w++) begin
+        int groups;
+        groups = w / group_bytes;
+        if (groups > P / group_components) begin
+          groups = P / group_components;
+        end
+        table_bits[STEP_BITS*(32*c+w) +: STEP_BITS] = {5'(groups * group_bytes),
+                                                       5'(groups * group_components),
+                                                       4'(w - groups * group_bytes)};
+      end
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [5*32*STEP_BITS-1:0] STEP = build_steps();
+
+  // Pipeline clock, stopped by the hold. Only the core reset opens it.
+  logic out_hold;
+  logic out_hold_next;
+  logic moving;
+  logic pipe_clk;
+
+  assign moving = ~out_hold;
+
+  csirx_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (moving | rst),
+    .test_enable (scan_en),
+    .gclk        (pipe_clk)
+  );
+
+  logic [7:0] cycle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle <= '0;
+    end else begin
+      cycle <= cycle + 8'd1;
+    end
+  end
+
+  //--------------------------------------------------------------------------------------
+  // E0 input register and its skid entry
+  //--------------------------------------------------------------------------------------
+
+  logic            store;
+  logic [BEAT-1:0] incoming;
+  logic            head_valid;
+  logic [BEAT-1:0] head;
+  logic            skid_valid;
+  logic [BEAT-1:0] skid;
+  logic            take_head;
+  logic            pop;
+  logic            head_free;
+  logic [1:0]      level;
+  logic [1:0]      level_next;
+
+  assign store = in_valid & ~hold & ~port_flush[in_port];
+  assign incoming = {cycle + 8'd1, in_port, in_tag, in_data};
+  assign pop = head_valid & take_head;
+  assign head_free = ~head_valid | pop;
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (head_free) begin
+        head_valid <= skid_valid | store;
+        skid_valid <= skid_valid & store;
+      end else begin
+        skid_valid <= skid_valid | store;
+      end
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (head_free) begin
+      head <= skid_valid ? skid : incoming;
+    end
+    if (store && (skid_valid || !head_free)) begin
+      skid <= incoming;
+    end
+  end
+
+  // The hold is registered, so it is raised as the skid entry fills and the front end
+  // stops before a third beat arrives
+  assign level = {1'b0, head_valid} + {1'b0, skid_valid};
+  assign level_next = level + {1'b0, store} - {1'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= out_hold_next | ((moving ? level_next : level) == 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      perf_accept <= 1'b0;
+      perf_first <= 1'b0;
+    end else begin
+      perf_accept <= in_valid & ~hold;
+      perf_first <= in_valid & ~hold & in_first;
+    end
+  end
+
+  //--------------------------------------------------------------------------------------
+  // E1 header decode and byte count per port
+  //--------------------------------------------------------------------------------------
+
+  logic [127:0] head_data;
+  logic [6:0]   head_tag;
+  logic [2:0]   head_port;
+  logic [7:0]   head_stamp;
+  logic [5:0]   head_type;
+  logic [3:0]   head_vc;
+  logic [15:0]  head_count;
+  logic         head_corrected;
+  logic         head_uncorrectable;
+
+  assign head_data = head[127:0];
+  assign head_tag = head[134:128];
+  assign head_port = head[137:135];
+  assign head_stamp = head[145:138];
+
+  csirx_hdr_decode u_hdr_decode (
+    .header        (head_data[31:0]),
+    .data_type     (head_type),
+    .vc            (head_vc),
+    .word_count    (head_count),
+    .corrected     (head_corrected),
+    .uncorrectable (head_uncorrectable)
+  );
+
+  // Per port: bytes still to come of the open packet (payload and CRC) and the channel
+  // of its last header
+  logic [16:0] port_left [8];
+  logic [7:0]  port_long;
+  logic [2:0]  port_class [8];
+  logic [7:0]  port_sync;
+  logic [3:0]  port_vc [8];
+  logic [7:0]  discard;
+
+  // E1 slot
+  logic         e1_valid;
+  logic         e1_term;
+  logic [2:0]   e1_port;
+  logic [3:0]   e1_vc;
+  logic         e1_sop;
+  logic         e1_eop;
+  logic         e1_err;
+  logic [3:0]   e1_bytes;
+  logic [5:0]   e1_type;
+  logic [3:0]   e1_header_vc;
+  logic [15:0]  e1_count;
+  logic         e1_corrected;
+  logic         e1_uncorrectable;
+  logic         e1_replayed;
+  logic         e1_enabled;
+  logic         e1_sync;
+  logic         e1_long;
+  logic         e1_packet_end;
+  logic         e1_crc_done;
+  logic         e1_length_error;
+  logic         e1_overflow;
+  logic [2:0]   e1_class;
+  logic [4:0]   e1_payload;
+  logic [4:0]   e1_crc_count;
+  logic [127:0] e1_data;
+  logic [7:0]   e1_stamp;
+
+  // A corrected header runs through E1 once more with the corrected fields, so that its
+  // context read and byte counts use them. This costs one bubble per corrected header.
+  logic e2_valid;
+  logic e2_extra;
+  logic replay;
+  logic e1_keep;
+  logic e1_free;
+  logic term_request;
+  logic term_inject;
+  logic [2:0] term_port;
+  logic [3:0] term_vc;
+
+  assign replay = e1_valid & ~e1_term & e1_sop & e1_corrected & ~e1_replayed;
+  assign e1_keep = e1_valid & (e2_extra | replay);
+  assign e1_free = ~e1_keep;
+  assign term_inject = term_request & e1_free;
+  assign take_head = e1_free & ~term_inject;
+
+  // Beat into E1: the buffer head, or the replayed header
+  logic         src_sop;
+  logic         src_eop;
+  logic         src_err;
+  logic [3:0]   src_bytes;
+  logic [2:0]   src_port;
+  logic [5:0]   src_type;
+  logic [15:0]  src_count;
+  logic [3:0]   src_vc;
+
+  assign src_port = replay ? e1_port : head_port;
+  assign src_sop = replay | head_tag[6];
+  assign src_eop = replay ? e1_eop : head_tag[5];
+  assign src_err = replay ? e1_err : head_tag[4];
+  assign src_bytes = replay ? e1_bytes : head_tag[3:0];
+  assign src_type = replay ? e1_type : head_data[5:0];
+  assign src_count = replay ? e1_count : head_data[23:8];
+
+  always_comb begin
+    if (replay) begin
+      src_vc = e1_header_vc;
+    end else if (head_tag[6]) begin
+      src_vc = {head_data[31:30], head_data[7:6]};
+    end else begin
+      src_vc = port_vc[head_port];
+    end
+  end
+
+  // Byte counts. A packet has WC payload bytes and 2 CRC bytes after its header, and we
+  // count what is left of both. At a header the count starts from WC + 2, which is WC
+  // with 2 taken off the beat's bytes instead, so one subtraction serves every beat. It
+  // is split at bit 5 with the upper part worked out ahead for each carry.
+  logic [4:0]  avail_raw;
+  logic [4:0]  avail;
+  logic        is_long;
+  logic [16:0] left_base;
+  logic [6:0]  left_take;
+  logic [6:0]  low;
+  logic [11:0] high;
+  logic [11:0] high_up;
+  logic [11:0] high_down;
+  logic        empty_after;
+  logic        negative;
+  logic [16:0] left_after;
+  logic [5:0]  left_small;
+  logic        payload_all;
+  logic [4:0]  payload_take;
+  logic [4:0]  crc_count;
+  logic        left_before;
+  logic        too_short;
+  logic        too_long;
+  logic [2:0]  src_class;
+  logic        src_enabled;
+  logic        src_sync;
+
+  assign avail_raw = (src_eop && src_bytes != 4'd0) ? {1'b0, src_bytes} : 5'd16;
+
+  always_comb begin
+    if (src_err) begin
+      avail = 5'd0;
+    end else if (src_sop) begin
+      avail = (avail_raw > 5'd4) ? avail_raw - 5'd4 : 5'd0;
+    end else begin
+      avail = avail_raw;
+    end
+  end
+
+  assign is_long = src_sop ? (src_type >= 6'h10) : port_long[src_port];
+  assign left_base = src_sop ? {1'b0, src_count} : port_left[src_port];
+  assign left_take = src_sop ? 7'(avail) - 7'd2 : 7'(avail);
+  assign left_before = src_sop | (left_base != 17'd0);
+
+  // left_base - left_take, with the low part from -16 to 33
+  assign low = {2'b00, left_base[4:0]} - left_take;
+  assign high_up = left_base[16:5] + 12'd1;
+  assign high_down = left_base[16:5] - 12'd1;
+
+  always_comb begin
+    if (low[6]) begin
+      high = high_down;
+    end else if (low[5]) begin
+      high = high_up;
+    end else begin
+      high = left_base[16:5];
+    end
+  end
+
+  assign negative = low[6] & (left_base[16:5] == 12'd0);
+  assign empty_after = negative | ({high, low[4:0]} == 17'd0);
+  assign left_after = (is_long & ~negative) ? {high, low[4:0]} : 17'd0;
+
+  // Bytes left before this beat when they are fewer than the beat brings
+  assign left_small = 6'(avail) + low[5:0];
+  assign payload_all = ~negative & ~((high == 12'd0) & (low[4:0] < 5'd2));
+  assign payload_take = payload_all ? avail : ((left_small >= 6'd2) ? 5'(left_small - 6'd2) : 5'd0);
+  assign crc_count = negative ? left_small[4:0] : avail;
+
+  assign too_short = is_long & src_eop & ~src_err & ~empty_after;
+  assign too_long = is_long & src_eop & ~src_err & negative;
+
+  assign src_class = src_sop ? class_of(src_type) : port_class[src_port];
+  assign src_enabled = vc_enable[{src_port, src_vc}];
+  assign src_sync = src_sop ? line_sync[{src_port, src_vc}] : port_sync[src_port];
+
+  logic load_beat;
+
+  assign load_beat = replay | (take_head & head_valid & ~port_flush[head_port]);
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      e1_valid <= 1'b0;
+    end else if (replay | e1_keep) begin
+      e1_valid <= 1'b1;
+    end else if (term_inject) begin
+      e1_valid <= 1'b1;
+    end else begin
+      e1_valid <= head_valid & ~port_flush[head_port];
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (replay | ~(e1_keep | term_inject)) begin
+      e1_term <= 1'b0;
+      e1_port <= src_port;
+      e1_vc <= src_vc;
+      e1_sop <= src_sop;
+      e1_eop <= src_eop;
+      e1_err <= src_err;
+      e1_bytes <= src_bytes;
+      e1_replayed <= replay;
+      e1_enabled <= src_enabled;
+      e1_sync <= src_sync;
+      e1_long <= is_long;
+      e1_packet_end <= is_long & src_eop;
+      e1_crc_done <= is_long & left_before & empty_after;
+      e1_length_error <= too_short | too_long;
+      e1_overflow <= is_long & src_eop & src_err;
+      e1_class <= src_class;
+      e1_payload <= ~is_long ? 5'd0 : too_short ? avail : payload_take;
+      e1_crc_count <= is_long ? crc_count : 5'd0;
+    end else if (term_inject) begin
+      e1_term <= 1'b1;
+      e1_port <= term_port;
+      e1_vc <= term_vc;
+      e1_sop <= 1'b0;
+      e1_replayed <= 1'b0;
+    end
+    if (~(replay | e1_keep | term_inject)) begin
+      e1_type <= head_type;
+      e1_header_vc <= head_vc;
+      e1_count <= head_count;
+      e1_corrected <= head_corrected;
+      e1_uncorrectable <= head_uncorrectable;
+      e1_data <= head_tag[6] ? {32'd0, head_data[127:32]} : head_data;
+      e1_stamp <= head_stamp;
+    end
+  end
+
+  // Per-port state, cleared while the port flushes
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      port_long <= '0;
+      for (int n = 0; n < 8; n++) begin
+        port_vc[n] <= '0;
+      end
+    end else begin
+      if (load_beat) begin
+        port_long[src_port] <= is_long & ~src_eop;
+        if (src_sop) begin
+          port_vc[src_port] <= src_vc;
+        end
+      end
+      for (int n = 0; n < 8; n++) begin
+        if (port_flush[n]) begin
+          port_long[n] <= 1'b0;
+          port_vc[n] <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (load_beat) begin
+      port_left[src_port] <= left_after;
+      port_class[src_port] <= src_class;
+      port_sync[src_port] <= src_sync;
+    end
+  end
+
+  //--------------------------------------------------------------------------------------
+  // E2 context merge
+  //--------------------------------------------------------------------------------------
+
+  // Merge state layout, also the macro 0 word
+  localparam int FRAME = 0;
+  localparam int LINE = 16;
+  localparam int LINE_TYPE = 32;
+  localparam int OPEN = 38;
+  localparam int RESIDUE = 39;
+
+  logic [MERGE_BITS-1:0] merge_view;
+  logic [6:0]            e2_ctx;
+  logic [MERGE_BITS-1:0] e2_state;
+  logic                  e3_valid;
+  logic [6:0]            e3_ctx;
+  logic [MERGE_BITS-1:0] e3_state;
+  logic                  e4_valid;
+  logic [6:0]            e4_ctx;
+  logic [MERGE_BITS-1:0] e4_state;
+  logic                  e2_end_due;
+  logic [2:0]            e2_class;
+  logic [7:0]            e2_stamp;
+
+  // Slot into E2: the next slot of the E2 context when E2 asks for one, else E1
+  logic       merge_pseudo;
+  logic       merge_beat;
+  logic       merge_valid;
+  logic [6:0] e1_ctx;
+  logic [6:0] merge_ctx;
+
+  assign e1_ctx = {e1_port, e1_vc};
+  assign merge_pseudo = e2_extra;
+  assign merge_beat = ~e2_extra & e1_valid & ~replay & (e1_term | ~port_flush[e1_port]);
+  assign merge_valid = merge_pseudo | merge_beat;
+  assign merge_ctx = merge_pseudo ? e2_ctx : e1_ctx;
+
+  // Newest merge state of the context. The matches with E2 to E4 are registered, see
+  // below, and the line number is incremented on each copy ahead of the select, to keep
+  // the adder off the macro read path.
+  logic                  hit_merge_e2;
+  logic                  hit_merge_e3;
+  logic                  hit_merge_e4;
+  logic                  next_hit_e2;
+  logic                  next_hit_e3;
+  logic                  next_hit_e4;
+  logic [MERGE_BITS-1:0] state;
+  logic [15:0]           line_plus;
+
+  assign hit_merge_e2 = merge_pseudo | next_hit_e2;
+  assign hit_merge_e3 = next_hit_e3;
+  assign hit_merge_e4 = next_hit_e4;
+
+  always_comb begin
+    if (hit_merge_e2) begin
+      state = e2_state;
+      line_plus = e2_state[LINE +: 16] + 16'd1;
+    end else if (hit_merge_e3) begin
+      state = e3_state;
+      line_plus = e3_state[LINE +: 16] + 16'd1;
+    end else if (hit_merge_e4) begin
+      state = e4_state;
+      line_plus = e4_state[LINE +: 16] + 16'd1;
+    end else begin
+      state = merge_view;
+      line_plus = merge_view[LINE +: 16] + 16'd1;
+    end
+  end
+
+  // Packet of the E1 beat
+  logic       short_type;
+  logic       header_enabled;
+  logic       header_long;
+  logic       header_short;
+  logic       active;
+  logic       frame_start;
+  logic       frame_end;
+  logic       line_start_packet;
+  logic       line_end_packet;
+  logic       long_begin;
+  logic       line_begin;
+  logic       beat;
+
+  assign beat = merge_beat & ~e1_term;
+  assign short_type = e1_type < 6'h10;
+  assign header_enabled = e1_sop & ~e1_uncorrectable & e1_enabled;
+  assign header_long = header_enabled & ~short_type & supported(e1_type);
+  assign header_short = beat & header_enabled & short_type;
+  assign active = beat & (e1_sop ? header_long : (e1_long & ~discard[e1_port]));
+
+  assign frame_start = header_short & (e1_type == 6'h00);
+  assign frame_end = header_short & (e1_type == 6'h01);
+  assign line_start_packet = header_short & (e1_type == 6'h02) & e1_sync;
+  assign line_end_packet = header_short & (e1_type == 6'h03) & e1_sync;
+  assign long_begin = active & e1_sop & ~(e1_sync & state[OPEN]);
+  assign line_begin = long_begin | (line_end_packet & ~state[OPEN]);
+
+  // Residue loop: every residue count is worked out ahead, the state only selects.
+  localparam int STEP_USED = (P < 16) ? STEP_BITS : 9;
+
+  logic [STEP_USED-1:0] step [2**RESIDUE_INDEX];
+  logic [STEP_USED-1:0] pseudo_step;
+  logic [8:0]           step_sel;
+  logic [3:0]           residue;
+  logic                 slot_active;
+  logic [4:0]           components;
+  logic [3:0]           residue_next;
+
+  // Slots of the E1 beat, one for each residue count
+  always_comb begin
+    for (int r = 0; r < 2**RESIDUE_INDEX; r++) begin
+      logic [4:0] window;
+      window = 5'(r) + e1_payload;
+      step[r] = STEP[STEP_BITS*(32*int'(e1_class)+int'(window)) +: STEP_USED];
+    end
+  end
+
+  // A slot asked for by E2 has no payload, and its residue is a register
+  logic [3:0] e2_residue_next;
+
+  assign e2_residue_next = e2_state[RESIDUE +: 4];
+  assign pseudo_step = STEP[STEP_BITS*(32*int'(e2_class)+int'(e2_residue_next)) +: STEP_USED];
+
+  // A line end packet finds less than a group in the residue, see the residue pass
+  // below, so it unpacks nothing. The step is selected on each copy of the residue, so
+  // that only the macro's copy goes through the table select after the read.
+  logic [8:0] step_e2;
+  logic [8:0] step_e3;
+  logic [8:0] step_e4;
+  logic [8:0] step_view;
+
+  assign step_e2 = step[e2_state[RESIDUE +: RESIDUE_INDEX]][8:0];
+  assign step_e3 = step[e3_state[RESIDUE +: RESIDUE_INDEX]][8:0];
+  assign step_e4 = step[e4_state[RESIDUE +: RESIDUE_INDEX]][8:0];
+  assign step_view = step[merge_view[RESIDUE +: RESIDUE_INDEX]][8:0];
+
+  always_comb begin
+    if (merge_pseudo) begin
+      step_sel = pseudo_step[8:0];
+    end else if (next_hit_e2) begin
+      step_sel = step_e2;
+    end else if (next_hit_e3) begin
+      step_sel = step_e3;
+    end else if (next_hit_e4) begin
+      step_sel = step_e4;
+    end else begin
+      step_sel = step_view;
+    end
+  end
+
+  assign residue = state[RESIDUE +: 4];
+  assign slot_active = merge_pseudo | active;
+  assign components = slot_active ? step_sel[8:4] : 5'd0;
+  assign residue_next = slot_active ? step_sel[3:0] : residue;
+
+  // Line end: a slot that also brings components asks for one more slot to end the line
+  logic end_due;
+  logic terminate;
+  logic split;
+  logic line_end;
+  logic extra;
+
+  assign end_due = merge_pseudo ? e2_end_due : ((active & e1_packet_end & ~e1_sync) | line_end_packet);
+  assign terminate = merge_beat & e1_term;
+  assign split = end_due & (components != 5'd0);
+  assign line_end = terminate | (end_due & (components == 5'd0));
+
+  // A word filled before the packet's last beat is not held for m_axis_tlast. At 16
+  // lanes a slot's components always reach into its own beat. Below 16, residue passes
+  // can fill a word late, so we track where the last beat's bytes start in the window
+  // (the boundary) and hold only a word whose last component reaches into them.
+  logic hold_allowed;
+
+  if (P < 16) begin : g_boundary
+    logic [2**RESIDUE_INDEX-1:0] step_hold;
+    logic [3:0]                  step_boundary [2**RESIDUE_INDEX];
+    logic                        pseudo_hold;
+    logic [3:0]                  pseudo_boundary;
+    logic [3:0]                  boundary;
+
+    always_comb begin
+      for (int r = 0; r < 2**RESIDUE_INDEX; r++) begin
+        logic [4:0] consumed;
+        consumed = step[r][13:9];
+        step_hold[r] = consumed > 5'(r);
+        step_boundary[r] = step_hold[r] ? 4'd0 : 4'(5'(r) - consumed);
+      end
+    end
+
+    assign pseudo_hold = pseudo_step[13:9] > {1'b0, boundary};
+    assign pseudo_boundary = pseudo_hold ? 4'd0 : 4'({1'b0, boundary} - pseudo_step[13:9]);
+    assign hold_allowed = merge_pseudo ? pseudo_hold : step_hold[residue[RESIDUE_INDEX-1:0]];
+
+    always_ff @(posedge pipe_clk) begin
+      boundary <= merge_pseudo ? pseudo_boundary : step_boundary[residue[RESIDUE_INDEX-1:0]];
+    end
+  end else begin : g_no_boundary
+    assign hold_allowed = 1'b1;
+  end
+
+  // Whole groups must not stay in the residue past a packet, since the next packet may
+  // have another data type. Below 16 lanes the window also limits the residue to 6 bytes
+  // before a full beat. Either takes a residue pass in the next slot.
+  logic [2:0] group_bytes;
+  logic       groups_left;
+
+  always_comb begin
+    case (e1_class)
+      3'd0: group_bytes = 3'd1;
+      3'd1: group_bytes = 3'd5;
+      3'd2: group_bytes = 3'd3;
+      3'd3: group_bytes = 3'd7;
+      default: group_bytes = 3'd2;
+    endcase
+  end
+
+  assign groups_left = active & e1_packet_end & (residue_next >= 4'(group_bytes));
+
+  if (P < 16) begin : g_residue_pass
+    assign extra = split | (merge_valid & ~end_due & ~terminate & (groups_left | (residue_next > 4'd6)));
+  end else begin : g_no_residue_pass
+    assign extra = split | (~end_due & groups_left);
+  end
+
+  logic [MERGE_BITS-1:0] state_next;
+
+  always_comb begin
+    state_next = state;
+    if (frame_start) begin
+      state_next[FRAME +: 16] = e1_count;
+      state_next[LINE +: 16] = 16'd0;
+    end else if (line_start_packet) begin
+      state_next[LINE +: 16] = e1_count;
+    end else if (long_begin && !e1_sync) begin
+      state_next[LINE +: 16] = line_plus;
+    end
+    if (long_begin) begin
+      state_next[LINE_TYPE +: 6] = e1_type;
+    end
+    state_next[OPEN] = ~line_end & (state[OPEN] | long_begin);
+    state_next[RESIDUE +: 4] = line_end ? 4'd0 : residue_next;
+  end
+
+  // Per-port discard of a packet's remaining beats
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      discard <= '0;
+    end else begin
+      if (beat) begin
+        if (e1_sop) begin
+          discard[e1_port] <= ~header_long & ~e1_eop;
+        end else if (e1_eop) begin
+          discard[e1_port] <= 1'b0;
+        end
+      end
+      for (int n = 0; n < 8; n++) begin
+        if (port_flush[n]) begin
+          discard[n] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // E2 registers
+  logic [127:0] e2_data;
+  logic [4:0]   e2_payload;
+  logic [3:0]   e2_residue;
+  logic [4:0]   e2_components;
+  logic         e2_end_follows;
+  logic         e2_line_end;
+  logic         e2_terminate;
+  logic         e2_frame_start;
+  logic         e2_frame_end;
+  logic         e2_line_begin;
+  logic         e2_inherit;
+  logic         e2_first;
+  logic         e2_error;
+  logic [5:0]   e2_type;
+  logic [15:0]  e2_frame;
+  logic [15:0]  e2_line;
+  logic         e2_sop;
+  logic [4:0]   e2_crc_count;
+  logic         e2_crc_done;
+  logic [15:0]  e2_crc_prev;
+  logic [15:0]  crc_out;
+  logic [15:0]  port_crc_value [8];
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      e2_valid <= 1'b0;
+      e2_extra <= 1'b0;
+    end else begin
+      e2_valid <= merge_valid;
+      e2_extra <= merge_valid & extra;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    e2_ctx <= merge_ctx;
+    e2_state <= state_next;
+    e2_end_due <= split;
+    e2_class <= merge_pseudo ? e2_class : e1_class;
+    e2_stamp <= merge_pseudo ? e2_stamp : e1_stamp;
+    e2_data <= e1_data;
+    e2_payload <= active ? e1_payload : 5'd0;
+    e2_residue <= residue;
+    e2_components <= components;
+    e2_end_follows <= split & hold_allowed;
+    e2_line_end <= line_end;
+    e2_terminate <= terminate;
+    e2_frame_start <= frame_start;
+    e2_frame_end <= frame_end;
+    e2_line_begin <= line_begin;
+    e2_inherit <= merge_pseudo;
+    e2_first <= beat;
+    e2_error <= active & (e1_length_error | e1_overflow);
+    e2_type <= frame_start ? 6'h00 : frame_end ? 6'h01 : state_next[LINE_TYPE +: 6];
+    e2_frame <= (frame_start | frame_end) ? e1_count : state_next[FRAME +: 16];
+    e2_line <= (frame_start | frame_end) ? 16'd0 : state_next[LINE +: 16];
+    e2_sop <= beat & e1_sop;
+    e2_crc_count <= beat ? e1_crc_count : 5'd0;
+    e2_crc_done <= active & e1_crc_done;
+    if (e2_valid && e2_ctx[6:4] == merge_ctx[6:4]) begin
+      e2_crc_prev <= crc_out;
+    end else begin
+      e2_crc_prev <= port_crc_value[merge_ctx[6:4]];
+    end
+  end
+
+  //--------------------------------------------------------------------------------------
+  // E3 and E4: CRC, and the merge state carried to its write-back
+  //--------------------------------------------------------------------------------------
+
+  // Running CRC per port, a one-cycle loop around E2 for beats of one port. A slot
+  // without CRC bytes (count 0) passes the value on.
+  csirx_crc16 u_crc (
+    .crc_in  (e2_sop ? 16'hFFFF : e2_crc_prev),
+    .data    (e2_data),
+    .count   (e2_crc_count),
+    .crc_out (crc_out)
+  );
+
+  always_ff @(posedge pipe_clk) begin
+    if (e2_valid) begin
+      port_crc_value[e2_ctx[6:4]] <= crc_out;
+    end
+  end
+
+  logic        e3_crc_done;
+  logic [15:0] e3_crc;
+  logic        e4_crc_bad;
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      e3_valid <= 1'b0;
+      e4_valid <= 1'b0;
+    end else begin
+      e3_valid <= e2_valid;
+      e4_valid <= e3_valid;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    e3_ctx <= e2_ctx;
+    e3_state <= e2_state;
+    e3_crc_done <= e2_valid & e2_crc_done;
+    e3_crc <= crc_out;
+    e4_ctx <= e3_ctx;
+    e4_state <= e3_state;
+  end
+
+  // CRC check: the CRC of payload and received CRC together is zero
+  logic crc_bad;
+
+  assign crc_bad = e3_crc_done & (e3_crc != 16'd0);
+
+  always_ff @(posedge pipe_clk) begin
+    e4_crc_bad <= crc_bad;
+  end
+
+  // E5 and E6 tags for the group B write-back
+  logic       e5_valid;
+  logic [6:0] e5_ctx;
+  logic       e6_valid;
+  logic [6:0] e6_ctx;
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      e5_valid <= 1'b0;
+      e6_valid <= 1'b0;
+    end else begin
+      e5_valid <= e4_valid;
+      e6_valid <= e5_valid;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    e5_ctx <= e4_ctx;
+    e6_ctx <= e5_ctx;
+  end
+
+  // Context read for the slot entering E1, one cycle ahead of the merge: the slot E1
+  // holds (replayed with its corrected channel), or the next one
+  logic [6:0] read_held;
+  logic [6:0] read_new;
+  logic [3:0] head_ctx_vc;
+
+  assign head_ctx_vc = head_tag[6] ? {head_data[31:30], head_data[7:6]} : port_vc[head_port];
+  assign read_held = replay ? {e1_port, e1_header_vc} : e1_ctx;
+  assign read_new = term_request ? {term_port, term_vc} : {head_port, head_ctx_vc};
+
+  // Context matches between neighbouring slots, registered a cycle ahead. The pipeline
+  // moves one stage per clock, so the slot entering a stage meets next cycle what is one
+  // stage ahead of it now.
+  logic [6:0] e1_next_ctx;
+  logic       hit_e3;
+  logic       hit_e4;
+  logic       hit_e6;
+
+  assign e1_next_ctx = e1_keep ? read_held : read_new;
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      next_hit_e2 <= 1'b0;
+      next_hit_e3 <= 1'b0;
+      next_hit_e4 <= 1'b0;
+      hit_e3 <= 1'b0;
+      hit_e4 <= 1'b0;
+      hit_e6 <= 1'b0;
+    end else begin
+      next_hit_e2 <= merge_valid & (e1_next_ctx == merge_ctx);
+      next_hit_e3 <= e2_valid & (e1_next_ctx == e2_ctx);
+      next_hit_e4 <= e3_valid & (e1_next_ctx == e3_ctx);
+      hit_e3 <= e2_valid & (merge_ctx == e2_ctx);
+      hit_e4 <= e3_valid & (merge_ctx == e3_ctx);
+      hit_e6 <= e5_valid & (e4_ctx == e5_ctx);
+    end
+  end
+
+  //--------------------------------------------------------------------------------------
+  // Context store, unpacker, packer, output stage
+  //--------------------------------------------------------------------------------------
+
+  logic [UNPACK_BITS-1:0] unpack_view;
+  logic [16*P-16:0]       word_view;
+  logic                   a_write;
+  logic                   b_write;
+  logic [47:0]            residue_out;
+  logic [3:0]             e4_count;
+  logic                   e4_emitted;
+  logic [16*P-16:0]       partial_out;
+  logic                   invalidate;
+  logic [2:0]             seq_port;
+
+  // A context part is written back as the last slot of a run of its context leaves
+  assign a_write = e4_valid & ~(e3_valid & (e3_ctx == e4_ctx));
+  assign b_write = e6_valid & ~(e5_valid & (e5_ctx == e6_ctx));
+
+
+  csirx_ctx_store #(
+    .MERGE_BITS  (MERGE_BITS),
+    .UNPACK_BITS (UNPACK_BITS),
+    .WORD_BITS   (16 * P - 15)
+  ) u_ctx_store (
+    .clk                 (clk),
+    .pipe_clk            (pipe_clk),
+    .rst                 (rst),
+    .moving              (moving),
+    .merge_read_held     (read_held),
+    .merge_read_new      (read_new),
+    .merge_read_hold     (e1_keep),
+    .merge_view          (merge_view),
+    .unpack_read_address (e1_ctx),
+    .unpack_view         (unpack_view),
+    .word_read_address   (e4_ctx),
+    .word_view           (word_view),
+    .a_write             (a_write),
+    .a_address           (e4_ctx),
+    .a_merge             (e4_state),
+    .a_unpack            ({e4_emitted, e4_count, residue_out}),
+    .b_write             (b_write),
+    .b_address           (e6_ctx),
+    .b_data              (partial_out),
+    .invalidate          (invalidate),
+    .invalidate_port     (seq_port)
+  );
+
+  logic [16*P-1:0] unpacked;
+
+  csirx_unpack #(
+    .PIXEL_LANES (P)
+  ) u_unpack (
+    .clk           (pipe_clk),
+    .payload       (e2_data),
+    .payload_count (e2_payload),
+    .residue_count (e2_residue),
+    .data_class    (e2_class),
+    .hit_e3        (hit_e3),
+    .hit_e4        (hit_e4),
+    .residue_view  (unpack_view[47:0]),
+    .components    (unpacked),
+    .residue_out   (residue_out)
+  );
+
+  logic         word_valid;
+  logic         word_line;
+  logic [255:0] word_data;
+  logic [4:0]   word_keep;
+  logic         word_last;
+  logic [48:0]  word_user;
+  logic         word_first;
+  logic [7:0]   word_stamp;
+
+  csirx_out_pack #(
+    .PIXEL_LANES (P)
+  ) u_out_pack (
+    .clk              (pipe_clk),
+    .rst              (rst),
+    .slot_valid       (e2_valid),
+    .slot_components  (e2_components),
+    .slot_end_follows (e2_end_follows),
+    .slot_line_end    (e2_line_end),
+    .slot_terminate   (e2_terminate),
+    .slot_frame_start (e2_frame_start),
+    .slot_frame_end   (e2_frame_end),
+    .slot_line_begin  (e2_line_begin),
+    .slot_inherit     (e2_inherit),
+    .slot_first       (e2_first),
+    .slot_error       (e2_error),
+    .slot_stamp       (e2_stamp),
+    .slot_port        (e2_ctx[6:4]),
+    .slot_vc          (e2_ctx[3:0]),
+    .slot_data_type   (e2_type),
+    .slot_frame       (e2_frame),
+    .slot_line        (e2_line),
+    .hit_e3           (hit_e3),
+    .hit_e4           (hit_e4),
+    .count_view       (unpack_view[52:48]),
+    .components       (unpacked),
+    .crc_error        (e4_crc_bad),
+    .e4_count         (e4_count),
+    .e4_emitted       (e4_emitted),
+    .hit_e6           (hit_e6),
+    .word_view        (word_view),
+    .partial_out      (partial_out),
+    .word_valid       (word_valid),
+    .word_line        (word_line),
+    .word_data        (word_data),
+    .word_keep        (word_keep),
+    .word_last        (word_last),
+    .word_user        (word_user),
+    .word_first       (word_first),
+    .word_stamp       (word_stamp)
+  );
+
+  csirx_out_stage u_out_stage (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .word_valid     (word_valid),
+    .word_data      (word_data),
+    .word_keep      (word_keep),
+    .word_last      (word_last),
+    .word_user      (word_user),
+    .word_first     (word_first),
+    .word_stamp     (word_stamp),
+    .cycle          (cycle),
+    .out_hold       (out_hold),
+    .out_hold_next  (out_hold_next),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tuser   (m_axis_tuser),
+    .perf_lat_valid (perf_lat_valid),
+    .perf_lat       (perf_lat)
+  );
+
+  //--------------------------------------------------------------------------------------
+  // Open lines and port reset
+  //--------------------------------------------------------------------------------------
+
+  // A context's line is open on the output from its first word to its last
+  logic [127:0] open_line;
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      open_line <= '0;
+    end else begin
+      if (word_valid && word_line) begin
+        open_line[e6_ctx] <= ~word_last;
+      end
+      if (invalidate) begin
+        open_line[16*seq_port +: 16] <= '0;
+      end
+    end
+  end
+
+  // A port reset is latched in port_flush at once, also during a hold. Its beats are
+  // dropped from E0 to E2 entry, beats already merged run out, each open line of the
+  // port is then ended by a terminating slot, and its contexts are invalidated.
+  localparam logic [1:0] SEQ_IDLE = 2'd0;
+  localparam logic [1:0] SEQ_DRAIN = 2'd1;
+  localparam logic [1:0] SEQ_TERM = 2'd2;
+  localparam logic [1:0] SEQ_WAIT = 2'd3;
+
+  logic [1:0]  seq_state;
+  logic [15:0] seq_mask;
+  logic [7:0]  flush_done;
+  logic [7:0]  pending;
+  logic [2:0]  pending_port;
+  logic        merged_present;
+  logic        port_present;
+  logic        sequence_done;
+  logic [3:0]  quiet [8];
+
+  assign pending = port_flush & ~flush_done;
+
+  always_comb begin
+    pending_port = 3'd0;
+    for (int n = 7; n >= 0; n--) begin
+      if (pending[n]) begin
+        pending_port = 3'(n);
+      end
+    end
+  end
+
+  always_comb begin
+    term_vc = 4'd0;
+    for (int v = 15; v >= 0; v--) begin
+      if (seq_mask[v]) begin
+        term_vc = 4'(v);
+      end
+    end
+  end
+
+  assign term_port = seq_port;
+  assign term_request = (seq_state == SEQ_TERM) & (seq_mask != 16'd0);
+
+  always_comb begin
+    merged_present = (e2_valid & (e2_ctx[6:4] == seq_port))
+                   | (e3_valid & (e3_ctx[6:4] == seq_port))
+                   | (e4_valid & (e4_ctx[6:4] == seq_port))
+                   | (e5_valid & (e5_ctx[6:4] == seq_port))
+                   | (e6_valid & (e6_ctx[6:4] == seq_port));
+    port_present = merged_present
+                 | (e1_valid & (e1_port == seq_port))
+                 | (head_valid & (head_port == seq_port))
+                 | (skid_valid & (skid[137:135] == seq_port));
+  end
+
+  assign invalidate = (seq_state == SEQ_WAIT) & ~port_present;
+  assign sequence_done = invalidate;
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      seq_state <= SEQ_IDLE;
+      seq_port <= '0;
+      seq_mask <= '0;
+    end else begin
+      case (seq_state)
+        SEQ_IDLE: begin
+          if (pending != 8'd0) begin
+            seq_state <= SEQ_DRAIN;
+            seq_port <= pending_port;
+          end
+        end
+        SEQ_DRAIN: begin
+          if (!merged_present) begin
+            seq_state <= SEQ_TERM;
+            seq_mask <= open_line[16*seq_port +: 16];
+          end
+        end
+        SEQ_TERM: begin
+          if (seq_mask == 16'd0) begin
+            seq_state <= SEQ_WAIT;
+          end else if (term_inject) begin
+            seq_mask[term_vc] <= 1'b0;
+          end
+        end
+        default: begin
+          if (!port_present) begin
+            seq_state <= SEQ_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // port_flush clears once the sequence is done and the port has been out of reset for
+  // eight cycles in which the front end moved, so no beat of it can still arrive.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_flush <= '0;
+      flush_done <= '0;
+      for (int n = 0; n < 8; n++) begin
+        quiet[n] <= '0;
+      end
+    end else begin
+      for (int n = 0; n < 8; n++) begin
+        if (port_reset[n]) begin
+          quiet[n] <= '0;
+        end else if (!hold && quiet[n] != 4'd8) begin
+          quiet[n] <= quiet[n] + 4'd1;
+        end
+
+        if (port_flush[n] && flush_done[n] && quiet[n] == 4'd8 && !port_reset[n]) begin
+          port_flush[n] <= 1'b0;
+          flush_done[n] <= 1'b0;
+        end else begin
+          if (port_reset[n]) begin
+            port_flush[n] <= 1'b1;
+          end
+          if (moving && sequence_done && seq_port == 3'(n)) begin
+            flush_done[n] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------------------
+  // Events
+  //--------------------------------------------------------------------------------------
+
+  logic [5:0] event_next;
+
+  assign event_next[0] = beat & e1_sop & e1_corrected;
+  assign event_next[1] = beat & e1_sop & e1_uncorrectable;
+  assign event_next[2] = crc_bad;
+  assign event_next[3] = active & e1_length_error;
+  assign event_next[4] = beat & e1_sop & ~e1_uncorrectable & ~e1_enabled;
+  assign event_next[5] = beat & e1_sop & ~e1_uncorrectable & e1_enabled & ~short_type & ~supported(e1_type);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_valid <= '0;
+    end else begin
+      event_valid <= moving ? event_next : 6'd0;
+    end
+    event_port <= {e1_port, e1_port, e1_port, e3_ctx[6:4], e1_port, e1_port};
+  end
+
+endmodule
