@@ -82,17 +82,6 @@ module csirx_ctx_store #(
     );
   end
 
-  // Addresses read at the last edge
-  logic [6:0] merge_address_q;
-  logic [6:0] unpack_address_q;
-  logic [6:0] word_address_q;
-
-  always_ff @(posedge pipe_clk) begin
-    merge_address_q <= merge_read_address;
-    unpack_address_q <= unpack_read_address;
-    word_address_q <= word_read_address;
-  end
-
   // Last write of each group
   logic                   a_last_valid;
   logic [6:0]             a_last_address;
@@ -159,14 +148,32 @@ module csirx_ctx_store #(
                   & (valid[unpack_read_address] | (a_write & (a_address == unpack_read_address)));
   end
 
-  // Views
-  logic merge_hit;
-  logic unpack_hit;
-  logic word_hit;
+  // Whether the last write of the group, as it stands after the read edge, is for the
+  // address read, also registered with the read
+  logic [6:0] a_next_address;
+  logic [6:0] b_next_address;
+  logic       merge_hit;
+  logic       unpack_hit;
+  logic       word_hit;
 
-  assign merge_hit = a_last_valid & (a_last_address == merge_address_q);
-  assign unpack_hit = a_last_valid & (a_last_address == unpack_address_q);
-  assign word_hit = b_last_valid & (b_last_address == word_address_q);
+  assign a_next_address = a_write ? a_address : a_last_address;
+  assign b_next_address = b_write ? b_address : b_last_address;
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      merge_hit <= 1'b0;
+      unpack_hit <= 1'b0;
+      word_hit <= 1'b0;
+    end else begin
+      merge_hit <= (a_write | a_last_valid)
+                 & (merge_read_hold ? (a_next_address == merge_read_held)
+                                    : (a_next_address == merge_read_new));
+      unpack_hit <= (a_write | a_last_valid) & (a_next_address == unpack_read_address);
+      word_hit <= (b_write | b_last_valid) & (b_next_address == word_read_address);
+    end
+  end
+
+  // Views
 
   always_comb begin
     if (!merge_valid) begin

@@ -70,12 +70,14 @@ module csirx_engine #(
     endcase
   endfunction
 
-  // Whole groups of a window of 0 to 31 bytes, at most one word of components, as a
-  // constant table: {bytes consumed, components, residue} for each class and window
-  localparam int STEP_BITS = 14;
+  // Whole groups of the residue and a beat's payload, at most one word of components, as
+  // a constant table for each residue count, indexed by class and payload count:
+  // {bytes consumed, whole groups left, any components, components, residue}
+  localparam int STEP_BITS = 16;
+  localparam int RESIDUE_SLOTS = 2**RESIDUE_INDEX;
 
-  function automatic logic [5*32*STEP_BITS-1:0] build_steps();
-    logic [5*32*STEP_BITS-1:0] table_bits;
+  function automatic logic [RESIDUE_SLOTS*5*32*STEP_BITS-1:0] build_steps();
+    logic [RESIDUE_SLOTS*5*32*STEP_BITS-1:0] table_bits;
     for (int c = 0; c < 5; c++) begin
       int group_bytes;
       int group_components;
@@ -101,21 +103,29 @@ module csirx_engine #(
           group_components = 1;
         end
       endcase
-      for (int w = 0; w < 32; w++) begin
-        int groups;
-        groups = w / group_bytes;
-        if (groups > P / group_components) begin
-          groups = P / group_components;
+      for (int r = 0; r < RESIDUE_SLOTS; r++) begin
+        for (int n = 0; n < 32; n++) begin
+          int window;
+          int groups;
+          int left;
+          window = r + n;
+          groups = window / group_bytes;
+          if (groups > P / group_components) begin
+            groups = P / group_components;
+          end
+          left = window - groups * group_bytes;
+          table_bits[STEP_BITS*(160*r+32*c+n) +: STEP_BITS] = {5'(groups * group_bytes),
+                                                               1'(left >= group_bytes),
+                                                               1'(groups != 0),
+                                                               5'(groups * group_components),
+                                                               4'(left)};
         end
-        table_bits[STEP_BITS*(32*c+w) +: STEP_BITS] = {5'(groups * group_bytes),
-                                                       5'(groups * group_components),
-                                                       4'(w - groups * group_bytes)};
       end
     end
     return table_bits;
   endfunction
 
-  localparam logic [5*32*STEP_BITS-1:0] STEP = build_steps();
+  localparam logic [RESIDUE_SLOTS*5*32*STEP_BITS-1:0] STEP = build_steps();
 
   // Pipeline clock, stopped by the hold. Only the core reset opens it.
   logic out_hold;
@@ -292,109 +302,115 @@ module csirx_engine #(
   assign term_inject = term_request & e1_free;
   assign take_head = e1_free & ~term_inject;
 
-  // Beat into E1: the buffer head, or the replayed header
-  logic         src_sop;
-  logic         src_eop;
-  logic         src_err;
-  logic [3:0]   src_bytes;
-  logic [2:0]   src_port;
-  logic [5:0]   src_type;
-  logic [15:0]  src_count;
-  logic [3:0]   src_vc;
-
-  assign src_port = replay ? e1_port : head_port;
-  assign src_sop = replay | head_tag[6];
-  assign src_eop = replay ? e1_eop : head_tag[5];
-  assign src_err = replay ? e1_err : head_tag[4];
-  assign src_bytes = replay ? e1_bytes : head_tag[3:0];
-  assign src_type = replay ? e1_type : head_data[5:0];
-  assign src_count = replay ? e1_count : head_data[23:8];
-
-  always_comb begin
-    if (replay) begin
-      src_vc = e1_header_vc;
-    end else if (head_tag[6]) begin
-      src_vc = {head_data[31:30], head_data[7:6]};
-    end else begin
-      src_vc = port_vc[head_port];
-    end
-  end
-
-  // Byte counts. A packet has WC payload bytes and 2 CRC bytes after its header, and we
-  // count what is left of both. At a header the count starts from WC + 2, which is WC
-  // with 2 taken off the beat's bytes instead, so one subtraction serves every beat. It
-  // is split at bit 5 with the upper part worked out ahead for each carry.
-  logic [4:0]  avail_raw;
-  logic [4:0]  avail;
-  logic        is_long;
-  logic [16:0] left_base;
-  logic [6:0]  left_take;
-  logic [6:0]  low;
-  logic [11:0] high;
-  logic [11:0] high_up;
-  logic [11:0] high_down;
-  logic        empty_after;
-  logic        negative;
-  logic [16:0] left_after;
-  logic [5:0]  left_small;
-  logic        payload_all;
-  logic [4:0]  payload_take;
-  logic [4:0]  crc_count;
-  logic        left_before;
-  logic        too_short;
-  logic        too_long;
-  logic [2:0]  src_class;
-  logic        src_enabled;
-  logic        src_sync;
-
-  assign avail_raw = (src_eop && src_bytes != 4'd0) ? {1'b0, src_bytes} : 5'd16;
-
-  always_comb begin
-    if (src_err) begin
+  // Byte counts of a beat. A packet has WC payload bytes and 2 CRC bytes after its
+  // header, and we count what is left of both. At a header the count starts from WC + 2,
+  // which is WC with 2 taken off the beat's bytes instead, so one subtraction serves
+  // every beat. It is split at bit 5 with the upper part worked out ahead for each carry.
+  // Result: {bytes left, payload, CRC bytes, CRC done, too short, too long}
+  function automatic logic [29:0] count_bytes(input logic sop, input logic eop, input logic err,
+                                              input logic [3:0] bytes, input logic is_long,
+                                              input logic [16:0] left_base);
+    logic [4:0]  avail_raw;
+    logic [4:0]  avail;
+    logic [6:0]  take;
+    logic [6:0]  low;
+    logic [11:0] high;
+    logic        negative;
+    logic        empty_after;
+    logic [5:0]  left_small;
+    logic        payload_all;
+    logic [4:0]  payload_take;
+    logic        too_short;
+    avail_raw = (eop && bytes != 4'd0) ? {1'b0, bytes} : 5'd16;
+    if (err) begin
       avail = 5'd0;
-    end else if (src_sop) begin
+    end else if (sop) begin
       avail = (avail_raw > 5'd4) ? avail_raw - 5'd4 : 5'd0;
     end else begin
       avail = avail_raw;
     end
-  end
+    take = sop ? 7'(avail) - 7'd2 : 7'(avail);
 
-  assign is_long = src_sop ? (src_type >= 6'h10) : port_long[src_port];
-  assign left_base = src_sop ? {1'b0, src_count} : port_left[src_port];
-  assign left_take = src_sop ? 7'(avail) - 7'd2 : 7'(avail);
-  assign left_before = src_sop | (left_base != 17'd0);
-
-  // left_base - left_take, with the low part from -16 to 33
-  assign low = {2'b00, left_base[4:0]} - left_take;
-  assign high_up = left_base[16:5] + 12'd1;
-  assign high_down = left_base[16:5] - 12'd1;
-
-  always_comb begin
+    // left_base - take, with the low part from -16 to 33
+    low = {2'b00, left_base[4:0]} - take;
     if (low[6]) begin
-      high = high_down;
+      high = left_base[16:5] - 12'd1;
     end else if (low[5]) begin
-      high = high_up;
+      high = left_base[16:5] + 12'd1;
     end else begin
       high = left_base[16:5];
     end
-  end
+    negative = low[6] & (left_base[16:5] == 12'd0);
+    empty_after = negative | ({high, low[4:0]} == 17'd0);
 
-  assign negative = low[6] & (left_base[16:5] == 12'd0);
-  assign empty_after = negative | ({high, low[4:0]} == 17'd0);
-  assign left_after = (is_long & ~negative) ? {high, low[4:0]} : 17'd0;
+    // bytes left before this beat when they are fewer than the beat brings
+    left_small = 6'(avail) + low[5:0];
+    payload_all = ~negative & ~((high == 12'd0) & (low[4:0] < 5'd2));
+    payload_take = payload_all ? avail : ((left_small >= 6'd2) ? 5'(left_small - 6'd2) : 5'd0);
+    too_short = is_long & eop & ~err & ~empty_after;
 
-  // Bytes left before this beat when they are fewer than the beat brings
-  assign left_small = 6'(avail) + low[5:0];
-  assign payload_all = ~negative & ~((high == 12'd0) & (low[4:0] < 5'd2));
-  assign payload_take = payload_all ? avail : ((left_small >= 6'd2) ? 5'(left_small - 6'd2) : 5'd0);
-  assign crc_count = negative ? left_small[4:0] : avail;
+    if (!is_long) begin
+      count_bytes = '0;
+    end else begin
+      count_bytes = {negative ? 17'd0 : {high, low[4:0]},
+                     too_short ? avail : payload_take,
+                     negative ? left_small[4:0] : avail,
+                     (sop | (left_base != 17'd0)) & empty_after,
+                     too_short,
+                     eop & ~err & negative};
+    end
+  endfunction
 
-  assign too_short = is_long & src_eop & ~src_err & ~empty_after;
-  assign too_long = is_long & src_eop & ~src_err & negative;
+  // The buffer head
+  logic        head_sop;
+  logic [3:0]  head_ctx_vc;
+  logic        head_long;
+  logic [16:0] head_left;
+  logic [29:0] head_counts;
+  logic [2:0]  head_class;
+  logic        head_enabled;
+  logic        head_sync;
 
-  assign src_class = src_sop ? class_of(src_type) : port_class[src_port];
-  assign src_enabled = vc_enable[{src_port, src_vc}];
-  assign src_sync = src_sop ? line_sync[{src_port, src_vc}] : port_sync[src_port];
+  assign head_sop = head_tag[6];
+  assign head_ctx_vc = head_sop ? {head_data[31:30], head_data[7:6]} : port_vc[head_port];
+  assign head_long = head_sop ? (head_data[5:0] >= 6'h10) : port_long[head_port];
+  assign head_left = head_sop ? {1'b0, head_data[23:8]} : port_left[head_port];
+  assign head_counts = count_bytes(head_sop, head_tag[5], head_tag[4], head_tag[3:0], head_long, head_left);
+  assign head_class = head_sop ? class_of(head_data[5:0]) : port_class[head_port];
+  assign head_enabled = vc_enable[{head_port, head_ctx_vc}];
+  assign head_sync = head_sop ? line_sync[{head_port, head_ctx_vc}] : port_sync[head_port];
+
+  // The replayed header, with its corrected fields, all from E1 registers
+  logic        replay_long;
+  logic [29:0] replay_counts;
+
+  assign replay_long = e1_type >= 6'h10;
+  assign replay_counts = count_bytes(1'b1, e1_eop, e1_err, e1_bytes, replay_long, {1'b0, e1_count});
+
+  // Beat into E1
+  logic        src_sop;
+  logic        src_eop;
+  logic        src_err;
+  logic [3:0]  src_bytes;
+  logic [2:0]  src_port;
+  logic [3:0]  src_vc;
+  logic        is_long;
+  logic [29:0] counts;
+  logic [2:0]  src_class;
+  logic        src_enabled;
+  logic        src_sync;
+
+  assign src_port = replay ? e1_port : head_port;
+  assign src_vc = replay ? e1_header_vc : head_ctx_vc;
+  assign src_sop = replay | head_sop;
+  assign src_eop = replay ? e1_eop : head_tag[5];
+  assign src_err = replay ? e1_err : head_tag[4];
+  assign src_bytes = replay ? e1_bytes : head_tag[3:0];
+  assign is_long = replay ? replay_long : head_long;
+  assign counts = replay ? replay_counts : head_counts;
+  assign src_class = replay ? class_of(e1_type) : head_class;
+  assign src_enabled = replay ? vc_enable[{e1_port, e1_header_vc}] : head_enabled;
+  assign src_sync = replay ? line_sync[{e1_port, e1_header_vc}] : head_sync;
 
   logic load_beat;
 
@@ -426,12 +442,12 @@ module csirx_engine #(
       e1_sync <= src_sync;
       e1_long <= is_long;
       e1_packet_end <= is_long & src_eop;
-      e1_crc_done <= is_long & left_before & empty_after;
-      e1_length_error <= too_short | too_long;
+      e1_crc_done <= counts[2];
+      e1_length_error <= counts[1] | counts[0];
       e1_overflow <= is_long & src_eop & src_err;
       e1_class <= src_class;
-      e1_payload <= ~is_long ? 5'd0 : too_short ? avail : payload_take;
-      e1_crc_count <= is_long ? crc_count : 5'd0;
+      e1_payload <= counts[12:8];
+      e1_crc_count <= counts[7:3];
     end else if (term_inject) begin
       e1_term <= 1'b1;
       e1_port <= term_port;
@@ -475,7 +491,7 @@ module csirx_engine #(
 
   always_ff @(posedge pipe_clk) begin
     if (load_beat) begin
-      port_left[src_port] <= left_after;
+      port_left[src_port] <= counts[29:13];
       port_class[src_port] <= src_class;
       port_sync[src_port] <= src_sync;
     end
@@ -524,13 +540,13 @@ module csirx_engine #(
   logic                  hit_merge_e2;
   logic                  hit_merge_e3;
   logic                  hit_merge_e4;
-  logic                  next_hit_e2;
   logic                  next_hit_e3;
   logic                  next_hit_e4;
+  logic                  select_e2;
   logic [MERGE_BITS-1:0] state;
   logic [15:0]           line_plus;
 
-  assign hit_merge_e2 = merge_pseudo | next_hit_e2;
+  assign hit_merge_e2 = select_e2;
   assign hit_merge_e3 = next_hit_e3;
   assign hit_merge_e4 = next_hit_e4;
 
@@ -579,11 +595,11 @@ module csirx_engine #(
   assign line_begin = long_begin | (line_end_packet & ~state[OPEN]);
 
   // Residue loop: every residue count is worked out ahead, the state only selects.
-  localparam int STEP_USED = (P < 16) ? STEP_BITS : 9;
+  localparam int STEP_USED = (P < 16) ? STEP_BITS : 11;
 
-  logic [STEP_USED-1:0] step [2**RESIDUE_INDEX];
+  logic [STEP_USED-1:0] step [RESIDUE_SLOTS];
   logic [STEP_USED-1:0] pseudo_step;
-  logic [8:0]           step_sel;
+  logic [10:0]          step_sel;
   logic [3:0]           residue;
   logic                 slot_active;
   logic [4:0]           components;
@@ -591,36 +607,34 @@ module csirx_engine #(
 
   // Slots of the E1 beat, one for each residue count
   always_comb begin
-    for (int r = 0; r < 2**RESIDUE_INDEX; r++) begin
-      logic [4:0] window;
-      window = 5'(r) + e1_payload;
-      step[r] = STEP[STEP_BITS*(32*int'(e1_class)+int'(window)) +: STEP_USED];
+    for (int r = 0; r < RESIDUE_SLOTS; r++) begin
+      step[r] = STEP[STEP_BITS*(160*r+32*int'(e1_class)+int'(e1_payload)) +: STEP_USED];
     end
   end
 
   // A slot asked for by E2 has no payload, and its residue is a register
-  logic [3:0] e2_residue_next;
+  logic [RESIDUE_INDEX-1:0] e2_residue_next;
 
-  assign e2_residue_next = e2_state[RESIDUE +: 4];
-  assign pseudo_step = STEP[STEP_BITS*(32*int'(e2_class)+int'(e2_residue_next)) +: STEP_USED];
+  assign e2_residue_next = e2_state[RESIDUE +: RESIDUE_INDEX];
+  assign pseudo_step = STEP[STEP_BITS*(160*int'(e2_residue_next)+32*int'(e2_class)) +: STEP_USED];
 
   // A line end packet finds less than a group in the residue, see the residue pass
   // below, so it unpacks nothing. The step is selected on each copy of the residue, so
   // that only the macro's copy goes through the table select after the read.
-  logic [8:0] step_e2;
-  logic [8:0] step_e3;
-  logic [8:0] step_e4;
-  logic [8:0] step_view;
+  logic [10:0] step_e2;
+  logic [10:0] step_e3;
+  logic [10:0] step_e4;
+  logic [10:0] step_view;
 
-  assign step_e2 = step[e2_state[RESIDUE +: RESIDUE_INDEX]][8:0];
-  assign step_e3 = step[e3_state[RESIDUE +: RESIDUE_INDEX]][8:0];
-  assign step_e4 = step[e4_state[RESIDUE +: RESIDUE_INDEX]][8:0];
-  assign step_view = step[merge_view[RESIDUE +: RESIDUE_INDEX]][8:0];
+  assign step_e2 = step[e2_state[RESIDUE +: RESIDUE_INDEX]][10:0];
+  assign step_e3 = step[e3_state[RESIDUE +: RESIDUE_INDEX]][10:0];
+  assign step_e4 = step[e4_state[RESIDUE +: RESIDUE_INDEX]][10:0];
+  assign step_view = step[merge_view[RESIDUE +: RESIDUE_INDEX]][10:0];
 
   always_comb begin
     if (merge_pseudo) begin
-      step_sel = pseudo_step[8:0];
-    end else if (next_hit_e2) begin
+      step_sel = pseudo_step[10:0];
+    end else if (select_e2) begin
       step_sel = step_e2;
     end else if (next_hit_e3) begin
       step_sel = step_e3;
@@ -631,9 +645,12 @@ module csirx_engine #(
     end
   end
 
+  logic any_components;
+
   assign residue = state[RESIDUE +: 4];
   assign slot_active = merge_pseudo | active;
   assign components = slot_active ? step_sel[8:4] : 5'd0;
+  assign any_components = slot_active & step_sel[9];
   assign residue_next = slot_active ? step_sel[3:0] : residue;
 
   // Line end: a slot that also brings components asks for one more slot to end the line
@@ -645,8 +662,8 @@ module csirx_engine #(
 
   assign end_due = merge_pseudo ? e2_end_due : ((active & e1_packet_end & ~e1_sync) | line_end_packet);
   assign terminate = merge_beat & e1_term;
-  assign split = end_due & (components != 5'd0);
-  assign line_end = terminate | (end_due & (components == 5'd0));
+  assign split = end_due & any_components;
+  assign line_end = terminate | (end_due & ~any_components);
 
   // A word filled before the packet's last beat is not held for m_axis_tlast. At 16
   // lanes a slot's components always reach into its own beat. Below 16, residue passes
@@ -655,23 +672,23 @@ module csirx_engine #(
   logic hold_allowed;
 
   if (P < 16) begin : g_boundary
-    logic [2**RESIDUE_INDEX-1:0] step_hold;
-    logic [3:0]                  step_boundary [2**RESIDUE_INDEX];
+    logic [RESIDUE_SLOTS-1:0] step_hold;
+    logic [3:0]               step_boundary [RESIDUE_SLOTS];
     logic                        pseudo_hold;
     logic [3:0]                  pseudo_boundary;
     logic [3:0]                  boundary;
 
     always_comb begin
-      for (int r = 0; r < 2**RESIDUE_INDEX; r++) begin
+      for (int r = 0; r < RESIDUE_SLOTS; r++) begin
         logic [4:0] consumed;
-        consumed = step[r][13:9];
+        consumed = step[r][15:11];
         step_hold[r] = consumed > 5'(r);
         step_boundary[r] = step_hold[r] ? 4'd0 : 4'(5'(r) - consumed);
       end
     end
 
-    assign pseudo_hold = pseudo_step[13:9] > {1'b0, boundary};
-    assign pseudo_boundary = pseudo_hold ? 4'd0 : 4'({1'b0, boundary} - pseudo_step[13:9]);
+    assign pseudo_hold = pseudo_step[15:11] > {1'b0, boundary};
+    assign pseudo_boundary = pseudo_hold ? 4'd0 : 4'({1'b0, boundary} - pseudo_step[15:11]);
     assign hold_allowed = merge_pseudo ? pseudo_hold : step_hold[residue[RESIDUE_INDEX-1:0]];
 
     always_ff @(posedge pipe_clk) begin
@@ -684,20 +701,9 @@ module csirx_engine #(
   // Whole groups must not stay in the residue past a packet, since the next packet may
   // have another data type. Below 16 lanes the window also limits the residue to 6 bytes
   // before a full beat. Either takes a residue pass in the next slot.
-  logic [2:0] group_bytes;
-  logic       groups_left;
+  logic groups_left;
 
-  always_comb begin
-    case (e1_class)
-      3'd0: group_bytes = 3'd1;
-      3'd1: group_bytes = 3'd5;
-      3'd2: group_bytes = 3'd3;
-      3'd3: group_bytes = 3'd7;
-      default: group_bytes = 3'd2;
-    endcase
-  end
-
-  assign groups_left = active & e1_packet_end & (residue_next >= 4'(group_bytes));
+  assign groups_left = active & e1_packet_end & step_sel[10];
 
   if (P < 16) begin : g_residue_pass
     assign extra = split | (merge_valid & ~end_due & ~terminate & (groups_left | (residue_next > 4'd6)));
@@ -886,34 +892,42 @@ module csirx_engine #(
   // holds (replayed with its corrected channel), or the next one
   logic [6:0] read_held;
   logic [6:0] read_new;
-  logic [3:0] head_ctx_vc;
 
-  assign head_ctx_vc = head_tag[6] ? {head_data[31:30], head_data[7:6]} : port_vc[head_port];
   assign read_held = replay ? {e1_port, e1_header_vc} : e1_ctx;
   assign read_new = term_request ? {term_port, term_vc} : {head_port, head_ctx_vc};
 
   // Context matches between neighbouring slots, registered a cycle ahead. The pipeline
   // moves one stage per clock, so the slot entering a stage meets next cycle what is one
   // stage ahead of it now.
-  logic [6:0] e1_next_ctx;
   logic       hit_e3;
   logic       hit_e4;
   logic       hit_e6;
 
-  assign e1_next_ctx = e1_keep ? read_held : read_new;
+  // Both candidates for the next E1 slot are compared, the late hold only chooses
+  logic [2:0] held_hits;
+  logic [2:0] new_hits;
+  logic [2:0] next_hits;
+
+  assign held_hits = {e3_valid & (read_held == e3_ctx),
+                      e2_valid & (read_held == e2_ctx),
+                      merge_valid & (read_held == merge_ctx)};
+  assign new_hits = {e3_valid & (read_new == e3_ctx),
+                     e2_valid & (read_new == e2_ctx),
+                     merge_valid & (read_new == merge_ctx)};
+  assign next_hits = e1_keep ? held_hits : new_hits;
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
-      next_hit_e2 <= 1'b0;
       next_hit_e3 <= 1'b0;
       next_hit_e4 <= 1'b0;
+      select_e2 <= 1'b0;
       hit_e3 <= 1'b0;
       hit_e4 <= 1'b0;
       hit_e6 <= 1'b0;
     end else begin
-      next_hit_e2 <= merge_valid & (e1_next_ctx == merge_ctx);
-      next_hit_e3 <= e2_valid & (e1_next_ctx == e2_ctx);
-      next_hit_e4 <= e3_valid & (e1_next_ctx == e3_ctx);
+      next_hit_e3 <= next_hits[1];
+      next_hit_e4 <= next_hits[2];
+      select_e2 <= next_hits[0] | (merge_valid & extra);
       hit_e3 <= e2_valid & (merge_ctx == e2_ctx);
       hit_e4 <= e3_valid & (merge_ctx == e3_ctx);
       hit_e6 <= e5_valid & (e4_ctx == e5_ctx);

@@ -63,7 +63,7 @@ module csirx_unpack #(
 
   // Window from the oldest residue byte on, and the last residue bytes after the payload
   assign stream = {payload, residue};
-  assign window = 176'(stream >> (8 * (RESIDUE_BYTES - int'(residue_count))));
+  assign window = 176'(((8*RESIDUE_BYTES+176)'(stream) << (8 * int'(residue_count))) >> (8*RESIDUE_BYTES));
   assign residue_next = (8*RESIDUE_BYTES)'(stream >> (8 * int'(payload_count)));
 
   always_ff @(posedge clk) begin

@@ -31,3 +31,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+[[mutants.keep]]
+module = "fakeregfile_64x64"
+reason = "simulation model of the kit's register-file macro, which stands for the SRAM and is not our logic"
+
+[[mutants.keep]]
+module = "fakeregfile_128x64"
+reason = "simulation model of the kit's register-file macro, which stands for the SRAM and is not our logic"

@@ -1,0 +1,148 @@
+Opaleye-CSIRX design review
+===========================
+
+The plan was reviewed before design work by readers who had no part in it, and again later
+from the requirements and the plan alone. Each fault below was shown with a concrete failing
+case, the plan was changed, and the last column names the bench run (``+test=NAME`` of the
+top-level bench), model or flow run that covers it. The runs' results are in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Context written back one cycle after its last beat leaves the merge stage, while the
+       unpacker and packer still hold newer residue and partial word. Two ports alternating
+       8-beat bursts of RAW10 resume each line from a copy three to four beats old.
+     - high
+     - Context split into group A (packet state and residue) and group B (partial word),
+       each updated in its own stage, written back as the context's last beat leaves that
+       stage and forwarded stage to stage.
+     - ``unpack`` (eight ports alternating bursts mid-line on RAW10, RAW12, RAW14 and RAW8);
+       the context pipeline model
+   * - R2
+     - Context prefetched at G1 to G4 while the same context still has beats in the engine.
+       One port granted twice in a row merges with a copy missing up to three beats.
+     - high
+     - The newest-copy check is made at each stage as a beat of another context enters,
+       against later stages and unretired writes.
+     - ``context`` (one port alone; channels A, B, A inside one burst); the context pipeline
+       model
+   * - R3
+     - Each channel change inside a burst cost a bubble, so four frame-boundary short packets
+       in one burst put the next port's first beat 9 cycles after its grant.
+     - high
+     - The context read starts at E0 from the header's raw channel bits; a bubble only when
+       ECC changes those bits or the prefetch used a stale channel.
+     - ``context`` (frame boundaries on two and four channels per port); grant latency from
+       ``PERF_LATENCY`` in ``workload``
+   * - R4
+     - A beat that completes one word and ends a line makes two output words, pushing later
+       words of the round to 9 or 10 cycles.
+     - medium
+     - The merge stage holds the engine input for one cycle when a beat will make two words.
+     - ``unpack`` (RAW8 and RAW12 lines leaving 1 to 15 components at every burst position);
+       engine latency from ``PERF_LATENCY`` in ``workload``
+   * - R5
+     - Below 16 pixel lanes the 8-bit types and RAW10 overflow the residue and the window,
+       and the engine rate cannot reach 128 Gbps on them.
+     - medium
+     - Unpacker input stall below 16 lanes behind a burst-deep buffer at the engine input;
+       the engine rate is measured on RAW12 to RAW16 and the 8-bit rate stated per lane count.
+     - ``unpack`` (every data type at the design's pixel-lane count); ``workload`` (RAW8
+       backlog)
+   * - R6
+     - The hold stopped the read stations but not the read-address registers, and the macro
+       kept reading while held, so beats of a held burst were lost or overwritten.
+     - high
+     - G1 read address and read enable under the hold's clock gate, and ``ren_in`` gated by
+       the hold in the same cycle.
+     - ``backpressure`` (``m_axis_tready`` low for one cycle at every beat position, long and
+       toggling lows)
+   * - R7
+     - A stopped byte clock leaves the byte side uncleared: at power-on the core reads an
+       unknown write pointer, and a register access to that port never completes.
+     - high
+     - The core holds a port in reset until reset-done arrives from its byte side; counters
+       in the core and register domains; configuration taken at SoT; ``reg_ack`` never waits
+       for a byte clock.
+     - ``stopped_clock``; the four-state run (``make xcheck``) with a stopped byte clock; the
+       credit loop model
+   * - R8
+     - A port reset during a long tready-low hold: clock-gated registers get no edge, so the
+       core sees beats that do not exist and the next frame inherits old state.
+     - medium
+     - Beats carry their port, and a port reset discards them and their write-back; see
+       also case S4 below.
+     - ``port_resets`` (each port reset inside a tready-low window, then an access in its
+       first cycle)
+   * - R9
+     - The south band does not fit at 240 um, and the estimate left out the scan-flop swap.
+     - medium
+     - Every flop counted at its scan flop's area; macros back to back at tile boundaries.
+     - ``scripts/check_floorplan.tcl`` in CI; the placement records under ``runs/``
+   * - R10
+     - The output bus was planned on M4 and M6, which are horizontal in ASAP7, for a run to
+       the north.
+     - medium
+     - Output and read buses north on M5 and unreserved M7.
+     - the bus plan comparison on the routed block, not built yet (needs routing)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Ports A and B alternate 4-beat bursts on one channel each. A's next context is read
+       before A's write-back retires and used after it has retired, so no stage or pending
+       write matches and the old copy is used.
+     - high
+     - Every write-back is compared with each context copy that has been read or is being
+       read but not yet used, and a match replaces the copy.
+     - ``context`` (two ports alternating short bursts); the context pipeline model, which
+       finds this case when the comparison is switched off
+   * - S2
+     - Two configuration writes while a byte clock is stopped toggle the request twice, so
+       the byte side takes nothing and runs with the default lane count.
+     - high
+     - The byte side returns the toggle; the register side holds the sent value until it
+       returns and then sends the latest value; both resend after either side's reset.
+     - ``stopped_clock`` (lane counts 4 then 2 written while stopped)
+   * - S3
+     - Reset-done stays high from before a core reset while the byte clock is stopped, so
+       the core accepts a stale write pointer after the reset.
+     - high
+     - Reset-done is an extra final stage of the byte-side reset synchronizer, cleared
+       asynchronously by either reset.
+     - ``stopped_clock`` (beats left behind a stopped clock must not come out after a core
+       reset); the credit loop model
+   * - S4
+     - A port reset during backpressure opens the shared stages' clock gates, so another
+       port's beats advance into a stopped output and are lost.
+     - high
+     - Only the core reset opens shared gates; a port reset is latched and its beats are
+       discarded when the pipeline moves again.
+     - ``port_resets`` (port resets inside tready-low windows with other ports' traffic)
+   * - S5
+     - A RAW10 line of 4208 pixels fills exactly 329 beats, so the last word leaves before
+       the CRC in beat 330 is checked and a bad line is reported as good.
+     - medium
+     - The last word is sent only after the CRC; a full word that has left is followed by a
+       word with no bytes kept, ``m_axis_tlast`` and the error flag.
+     - ``errors`` (that line with a bad CRC)

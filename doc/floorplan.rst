@@ -1,0 +1,384 @@
+Floorplan, power grid and clocking
+==================================
+
+Opaleye-CSIRX is laid out the way its data flows. The eight sensor ports enter on the south
+edge, each port's byte-side logic and FIFO macros form a tile directly above its pins, the
+engine and its context macros fill the middle, and the unpacker, packer and output stage sit
+along the north edge where the 256-bit stream leaves. The register block and the scan pins are
+on the west edge. The flow (``flow/config.mk`` and the Tcl hooks beside it) builds this
+floorplan from queries on the netlist, so no coordinate depends on an instance number that
+synthesis makes up.
+
+Outline
+-------
+
+The outline is a 2:1 rectangle sized for 50% utilization at the start of placement. We count
+cells, taps and macros over the core, every flop at the area of the scan flop that replaces it
+(``SDFHx1`` is 0.365 um2 against 0.292 um2 for ``DFFHQNx1``), and add 12% to the cells for
+repair buffers and the clock trees. ``make synth`` prints the result of this rule beside the
+cell counts in ``build/flow/cells_by_unit.txt``, so the outline can be fixed at RTL freeze
+from the frozen netlist.
+
+The first committed version of the full RTL gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells
+     - 79,916 (15,676 flops)
+   * - cell area as synthesized
+     - 10,595 um2
+   * - cell area with scan flops
+     - 11,734 um2
+   * - with 12% for repair and clock trees
+     - 13,142 um2
+   * - taps (0.35% of the core)
+     - 131 um2
+   * - macros (16 of 8.36 x 28 um, 6 of 8.36 x 33.6 um)
+     - 5,431 um2
+   * - core at 50%
+     - 37,408 um2
+   * - core outline, 8 x 633 sites by 506 rows
+     - 273.46 x 136.62 um
+   * - die outline, 1.08 um margin
+     - 275.62 x 138.78 um
+
+The core width is a whole number of sites in each of the eight port tiles (633 sites of
+0.054 um), and the height a whole number of 0.27 um rows. ``TILE_SITES`` and ``CORE_ROWS`` in
+``flow/config.mk`` set both. The plan started from 248.4 x 124.2 um (575 sites, 460 rows),
+which assumed 50,000 cells. The netlist has 80,000, and an earlier version with 108,000 filled
+the small outline to 68% before placement, so the flow now uses the outline above. The run records give
+the cell counts per unit and the placements in both outlines.
+
+Regions
+-------
+
+Coordinates are in the core, from its lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - byte strip
+     - y 0 to 10.26 um, full width
+     - lane alignment and beat packing of each port, under its own pins
+   * - port tiles
+     - y 10.26 to 38.26 um, tile n at x n x 37.8 um
+     - the tile's two FIFO macros at its boundaries, the write side and tag flops, the
+       core-side read station in the channel between the macros
+   * - middle
+     - y 38.26 to 92.19 um
+     - read merge and arbiter at the centre, header and CRC, the context macros in one row
+       (y 58.59 to 92.19 um), the context pipeline
+   * - north band
+     - y 92.19 um to the top
+     - unpacker and packer by pixel lane, the output stage along the north edge
+   * - west
+     - beside the west pins
+     - register block and its synchronizers
+
+Only the macros are fixed. The placer puts the logic, and these regions are where the
+connections pull it.
+
+Port tiles and FIFO macros
+--------------------------
+
+Each tile is one eighth of the core, 37.8 um. Its two ``fakeregfile_64x64`` macros stand at
+the tile's boundaries, 10.26 um (38 rows) above the core's south edge. The west one is flipped
+(FN) so that its pins, all on one side in M4, face east, and the east one stands in N with its
+pins facing west. Both face the tile's own channel, and each macro's back is against the
+neighbouring tile's macro, with no halo between them. The macro width of 8.36 um is not a
+whole number of sites, so the east macro's origin is rounded down to the site grid, which
+leaves 0.01 um between the two backs.
+
+The channel between the macros is 37.8 - 8.36 - 8.37 = 21.07 um. A halo of 1.08 um (20
+sites) on each pin side keeps cells off the pin edge, which leaves 18.91 um of rows in the
+channel. The M5 straps stand 5.4 um apart, so at least three strap pairs cross every channel
+row, and the rails beside the halo are fed like any other. A halo of 0.54 um (two rows) lies
+above and below each macro. The script finds each macro's port through the byte clock on its
+``wclk`` pin, and the one that sorts first by name takes the west position (``u_ram_high``,
+bits 127 to 64, then ``u_ram_low``).
+
+The strip of 10.26 um under the macros holds the byte-side logic of about 2,400 cells a port,
+close to the port's 50 pins.
+
+Context macros
+--------------
+
+The six ``fakeregfile_128x64`` macros stand in one row in the middle of the core, as three
+facing pairs centred at a quarter, a half and three quarters of the width. In each pair the
+west macro is flipped (FN) and the east one stands in N, so both face a channel of 20.52 um
+(380 sites) between them. Group A of the context (packet state and residue, ``u_merge_ram``
+and ``u_unpack_ram`` in ``csirx_ctx_store``) takes the centre pair, next to the merge stage.
+Group B (the partial output word, ``g_word_ram[0]`` to ``[3]``) takes the outer pairs, words
+0 and 1 to the west and 2 and 3 to the east. The script tells the groups apart by structure:
+the four group B macros are built by one generate loop, and the two of group A are not. The
+same 1.08 um and 0.54 um halos apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - Count
+     - Where
+   * - FIFO, ``fakeregfile_64x64``
+     - FN west, N east
+     - 16
+     - tile boundaries, y 10.26 um
+   * - context, ``fakeregfile_128x64``
+     - FN west, N east
+     - 6
+     - pairs at W/4, W/2, 3W/4, y 58.59 um
+
+Rows and taps
+-------------
+
+The tap script cuts the rows around each macro by its halo and puts the kit's tap cell at both
+ends of every row segment (it doubles as the end cap) and every 25 um in between. The sign-off
+rule is 30 um along both wells, and the script checks every row against 25 um before the flow
+goes on. The channel rows are 18.91 um long, so their end taps alone cover them. At this
+outline the script places 2,632 end caps and 2,360 taps (146 um2).
+
+Pins
+----
+
+Every pin is placed by ``flow/pins.tcl`` in port order at one pitch for each edge, on the track
+grid of its layer. The south and north pins are on M5 and the west pins on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Layer
+     - Pitch
+     - Order
+   * - south
+     - sensor port n, 50 pins
+     - M5
+     - 0.576 um, groups at the tile pitch
+     - group n centred on tile n: ``pN_rst_n``, ``pN_rx_byte_hs[0]`` to ``[31]``, then
+       ``valid``, ``active``, ``sync`` and ``err_sot_sync`` bits 0 to 3, with
+       ``pN_byte_clk`` 25th, in the middle of the group
+   * - north
+     - output stream, 342 pins
+     - M5
+     - 0.672 um
+     - west to east: pixel lanes 0 to 7 (16 data bits then 2 keep bits each),
+       ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``, ``m_axis_tuser[0]`` to
+       ``[23]``, ``clk_core``, ``core_rst_n``, ``m_axis_tuser[24]`` to ``[48]``, pixel lanes
+       8 to 15
+   * - west
+     - register port and scan, 133 pins
+     - M4
+     - 0.768 um
+     - north to south: ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``scan_en``, ``scan_mode``, ``scan_in``,
+       ``scan_out``, buses from bit 0
+
+``clk_core`` lands within 0.4 um of the north edge's centre. The supply pins are the M9 straps.
+
+Routing layers and reserved tracks
+----------------------------------
+
+Signals route on M2 to M7. M8 and M9 carry only power. The chip reserves every third M7 track
+over the block: the M7 grid starts 0.016 um from the die origin with a pitch of 0.064 um, and
+the tracks with index 0 mod 3 (x = 0.016 + 0.192 k um) are the chip's. Each of them carries a
+routing obstruction one wire wide (0.032 um) over the whole die height, 1,587 of the 4,759
+M7 tracks. Our own M7 shapes stay on the two tracks in between, where a 0.032 um wire keeps
+the 0.032 um spacing to the chip's wire.
+
+ASAP7's M7 end-of-line rule (0.03 um beyond a line end narrower than 0.0375 um, over a window
+0.04 um to each side) reaches the neighbouring track. Every free track is next to a reserved
+one, so each of our M7 line ends faces the chip's wire. The router sees the obstructions as
+metal and has to keep its line ends legal against them, and the ends of the M7 power straps
+at the core's edge face them too. How much M7 this costs is seen at routing.
+
+Power grid
+----------
+
+The grid runs from the M1 and M2 rails up to M9, whose straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - VDD to VSS spacing (um)
+     - Pitch (um)
+     - Purpose
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - one row
+     - 0.54
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - rails to M6, and the macros' M4 supply stripes
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - lower mesh
+   * - M7
+     - vertical
+     - 0.032
+     - 0.032
+     - 5.376
+     - via landings between M6 and M8, VSS and VDD on the two free tracks of one triple
+   * - M8
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - the same tracks as M6
+   * - M9
+     - vertical
+     - 1.6
+     - 1.6
+     - 10.8
+     - upper mesh and block pins
+
+The M7 straps are the awkward layer: they must fit between two reserved tracks, so they are
+one minimum wire wide and carry 12.5 ohm per um. We avoid running current along them. M8 lies
+exactly over M6, strap for strap, so the V6 and V7 cuts of each crossing sit on the same spot
+of an M7 strap, and the M7 strap between them is only the cut's landing. With 57 M7 straps per
+net across the core and 28 M6 straps per net, there are about 1,600 stacked crossings per net.
+
+For a first budget we take 160 mA per net at 0.7 V: the macros at the specification's 39 mW,
+40 mW of logic at 10% input activity on the placed netlist, and 30 mW allowed for the clock
+trees. The workload's activity replaces this estimate once the bench runs on the netlist. The
+drop then stays below 1%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Estimate
+   * - M9, fed along its full length as block pins
+     - under 0.1 mV
+   * - M8 between M9 straps (1.2 ohm/um, 5.4 um band)
+     - 0.4 mV
+   * - V7 and V6 stacks, three cuts each, 0.1 mA a stack
+     - 0.6 mV
+   * - M6 between M7 straps, and M5 between M6 straps
+     - 0.5 mV
+   * - M2 to M5 via stacks and the rails
+     - 1.1 mV
+   * - total
+     - about 3 mV, 0.4%
+
+Via cut pitches are set above M6, where pdngen's defaults break the kit's spacing: 0.34 by
+0.08 um between M6 and M7, 0.08 um between M7 and M8, and 0.114 um between M8 and M9. The
+macro grid adds only the M4 to M5 vias where the core's M5 straps cross the macros' M4
+stripes. The platform gives M8 and M9 no resistance, so the flow sets the extraction rules'
+values before its own grid checks. The reserved-track obstructions are added after pdngen,
+because pdngen refuses a via next to an obstruction on M7, although the merged strap meets
+spacing.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Enters
+     - Sinks
+   * - ``clk_core``
+     - 889 ps
+     - north edge, centre
+     - about 8,570 flops (engine, arbiter, read side of every tile, the register block's core
+       side), the 22 macros' read clocks, the 6 context macros' write clocks, all 12 clock
+       gates
+   * - ``pN_byte_clk``
+     - 3.2 ns
+     - south edge, middle of port N's group
+     - about 1,010 flops of port N's byte strip and tile write side, its two FIFO macros'
+       write clocks
+   * - ``reg_clk``
+     - 5.0 ns
+     - west edge, top of the register group
+     - 786 flops of the register block
+
+Each byte clock gets a small tree inside its own tile, and ``reg_clk`` one in the west. The
+``clk_core`` tree is built from the north centre. The macro clock pins are taken off the tree
+before clock tree synthesis and joined to the register tree after it, so that they are clocked
+near the flops' latency rather than on a separate macro tree. The clock gates are the RTL's
+``csirx_clock_gate`` wrappers, each mapped in synthesis to one ``ICGx1_ASAP7_75t_R`` with its
+test enable on SE, so ``scan_en`` opens every gate.
+
+Scan
+----
+
+Synthesis maps every flop to ``DFFHQNx1`` to ``x3`` (``DFFHQx4`` is not used, since it has no
+scan twin). Right after the floorplan, ``flow/scan_swap.tcl`` replaces each of them by the
+``SDFH`` flop of the same drive and threshold voltage, keeping its name, clock, D and QN, with
+SE on ``scan_en``. The 44 flops of the reset synchronizers have an asynchronous reset, which
+no ASAP7 scan flop has, and stay out of scan. Until the chains are stitched after global
+placement, each scan flop's SI takes its own D, so the flop does the same whatever ``scan_en``
+does. ASAP7's scan flops have only QN, so a stitched chain inverts at every flop.
+
+Constraints in the flow
+-----------------------
+
+Sign-off uses two modes, each with its own file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - Clocks
+     - ``scan_en``, ``scan_mode``
+   * - func
+     - ``flow/csirx_func.sdc``
+     - 889 ps, 3.2 ns, 5.0 ns
+     - 0, 0 by case analysis
+   * - shift
+     - ``flow/csirx_shift.sdc``
+     - all 5.0 ns
+     - 1, 1 by case analysis
+
+The flow places and repairs with a third file, ``flow/csirx_flow.sdc``, which reads the
+functional constraints and then frees ``scan_en``. Shift paths into SI are then visible to
+hold repair after the chains are stitched, which the functional case analysis would hide.
+Because ``scan_en`` is constant in both sign-off modes, its own setup to the SE pins and the
+clock gates is not timed in the flow. OpenSTA's ``write_sdc`` drops derates, case analysis and
+driving cells, so every stage reads this file itself rather than the copy that the stage
+before wrote. The files are written to be read again after clock tree synthesis with
+``::clock_tree_built`` set, which gives the port budgets their reference pins.
+
+Checks in the flow
+------------------
+
+The flow stops with an error when:
+
+- reading the constraints again after the scan swap gives any warning, such as a name that
+  matches nothing, or ``check_setup`` finds an unconstrained endpoint, an unclocked register,
+  a loop or a missing clock (``flow/checks.tcl``);
+- a macro is not placed, stands in another orientation than N or FN, lies off the placement
+  grid or outside the core, or overlaps another, after macro placement, after the grid and
+  after detailed placement;
+- a supply pin is not on its net, or ``check_power_grid`` finds VDD or VSS open, after the
+  grid (fixed instances only) and after detailed placement (every instance);
+- a row has a site more than 25 um from a tap, or a flop is left without its scan twin.
+
+``scripts/check_floorplan.tcl`` then holds the placed database to this document: utilization
+between 40% and 65%, no cell within a macro's halo, pins on their edges in order at one pitch,
+macros in N or FN at their places, supply pins only on M9, no signal on M8 or M9, an
+obstruction on every reserved track and no supply shape or via on one, every flop but the
+reset synchronizers' a scan flop with SE driven from ``scan_en``, every clock gate's SE too,
+and SLVT on at most 32% of the standard cells. It exits with 1 on any miss.

@@ -1,0 +1,3 @@
+# After macro placement
+source flow/checks.tcl
+csirx_check_macros

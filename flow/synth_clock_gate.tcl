@@ -1,0 +1,15 @@
+# Clock gate wrapper mapped to the kit's integrated clock gate
+# The front end keeps csirx_clock_gate instances as black boxes (SYNTH_BLACKBOXES), and this body
+# fills them, so the wrapper's latch and AND never reach the netlist as separate cells. The test enable
+# goes to SE, so scan_en opens every gate.
+select -assert-min 1 t:csirx_clock_gate
+
+set gate_file $::env(OBJECTS_DIR)/csirx_clock_gate_icg.v
+set out [open $gate_file w]
+puts $out "module csirx_clock_gate (input clk, input enable, input test_enable, output gclk);"
+puts $out "  ICGx1_ASAP7_75t_R u_icg (.CLK(clk), .ENA(enable), .SE(test_enable), .GCLK(gclk));"
+puts $out "endmodule"
+close $out
+
+read_verilog -overwrite $gate_file
+hierarchy -check -top $::env(DESIGN_NAME)

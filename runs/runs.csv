@@ -1,0 +1,6 @@
+run,netlist,outline_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,slvt_pct,minutes
+01-synth,first synthesis,,synthesis,,,,,,14166,,33.6,12.2
+02-place-248,first synthesis,248.4x124.2,detailed placement,-247.4,-28778,-16.4,0.100,0,15473,67.8,27.4,60.7
+03-place-no-slvt,synthesis without SLVT,302.8x151.5,detailed placement,-331.5,-30404,-16.1,0.099,0,15605,45.9,1.4,67.6
+04-place (group A east),first synthesis,302.4x151.2,detailed placement,-217.8,-6755,-16.3,0.099,0,15527,45.8,27.3,62.2
+04-place,first synthesis,302.4x151.2,detailed placement,-204.1,-5187,-16.2,0.099,0,15494,45.8,27.3,60.3

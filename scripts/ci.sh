@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# CI checks: sources, bench and mutants beside the flow through placement
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+log=build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" >"$log/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED ($((SECONDS - start)) s)"
+    fi
+    tail -n 25 "$log/$name.log" | sed "s/^/  $name| /"
+}
+
+# function checks run beside the flow, on their own cores
+( step sources make -s mutants ) > "$log/function.out" 2>&1 &
+function_pid=$!
+
+step xcheck make -s xcheck
+step place make -s place NUM_CORES=8
+step early make -s early
+step floorplan make -s check-floorplan
+
+wait "$function_pid"
+cat "$log/function.out"
+if grep -q "^ci: sources passed" "$log/function.out"; then
+    passed=$((passed + 1))
+else
+    failed=$((failed + 1))
+    failures+=("sources")
+fi
+
+echo "ci: ${failures[*]:-no} failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
