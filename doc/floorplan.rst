@@ -67,15 +67,15 @@ Coordinates are in the core, from its lower left corner.
      - y 0 to 10.26 um, full width
      - lane alignment and beat packing of each port, under its own pins
    * - port tiles
-     - y 10.26 to 38.26 um, tile n at x n x 37.8 um
+     - y 10.26 to 38.26 um, tile n at x n x 34.18 um
      - the tile's two FIFO macros at its boundaries, the write side and tag flops, the
        core-side read station in the channel between the macros
    * - middle
-     - y 38.26 to 92.19 um
+     - y 38.26 to 84.9 um
      - read merge and arbiter at the centre, header and CRC, the context macros in one row
-       (y 58.59 to 92.19 um), the context pipeline
+       (y 51.3 to 84.9 um), the context pipeline
    * - north band
-     - y 92.19 um to the top
+     - y 84.9 um to the top
      - unpacker and packer by pixel lane, the output stage along the north edge
    * - west
      - beside the west pins
@@ -87,7 +87,7 @@ connections pull it.
 Port tiles and FIFO macros
 --------------------------
 
-Each tile is one eighth of the core, 37.8 um. Its two ``fakeregfile_64x64`` macros stand at
+Each tile is one eighth of the core, 34.18 um. Its two ``fakeregfile_64x64`` macros stand at
 the tile's boundaries, 10.26 um (38 rows) above the core's south edge. The west one is flipped
 (FN) so that its pins, all on one side in M4, face east, and the east one stands in N with its
 pins facing west. Both face the tile's own channel, and each macro's back is against the
@@ -95,15 +95,15 @@ neighbouring tile's macro, with no halo between them. The macro width of 8.36 um
 whole number of sites, so the east macro's origin is rounded down to the site grid, which
 leaves 0.01 um between the two backs.
 
-The channel between the macros is 37.8 - 8.36 - 8.37 = 21.07 um. A halo of 1.08 um (20
-sites) on each pin side keeps cells off the pin edge, which leaves 18.91 um of rows in the
-channel. The M5 straps stand 5.4 um apart, so at least three strap pairs cross every channel
+The channel between the macros is 34.18 - 8.36 - 8.37 = 17.45 um. A halo of 1.08 um (20
+sites) on each pin side keeps cells off the pin edge, which leaves 15.29 um of rows in the
+channel. The M5 straps stand 5.4 um apart, so at least two strap pairs cross every channel
 row, and the rails beside the halo are fed like any other. A halo of 0.54 um (two rows) lies
 above and below each macro. The script finds each macro's port through the byte clock on its
 ``wclk`` pin, and the one that sorts first by name takes the west position (``u_ram_high``,
 bits 127 to 64, then ``u_ram_low``).
 
-The strip of 10.26 um under the macros holds the byte-side logic of about 2,400 cells a port,
+The strip of 10.26 um under the macros holds the byte-side logic of about 1,300 cells a port,
 close to the port's 50 pins.
 
 Context macros
@@ -133,7 +133,7 @@ same 1.08 um and 0.54 um halos apply.
    * - context, ``fakeregfile_128x64``
      - FN west, N east
      - 6
-     - pairs at W/4, W/2, 3W/4, y 58.59 um
+     - pairs at W/4, W/2, 3W/4, y 51.3 um
 
 Rows and taps
 -------------
@@ -141,8 +141,8 @@ Rows and taps
 The tap script cuts the rows around each macro by its halo and puts the kit's tap cell at both
 ends of every row segment (it doubles as the end cap) and every 25 um in between. The sign-off
 rule is 30 um along both wells, and the script checks every row against 25 um before the flow
-goes on. The channel rows are 18.91 um long, so their end taps alone cover them. At this
-outline the script places 2,632 end caps and 2,360 taps (146 um2).
+goes on. The channel rows are 15.29 um long, so their end taps alone cover them. At this
+outline the script places 2,524 end caps and 1,635 taps (121 um2).
 
 Pins
 ----
@@ -189,7 +189,7 @@ Routing layers and reserved tracks
 Signals route on M2 to M7. M8 and M9 carry only power. The chip reserves every third M7 track
 over the block: the M7 grid starts 0.016 um from the die origin with a pitch of 0.064 um, and
 the tracks with index 0 mod 3 (x = 0.016 + 0.192 k um) are the chip's. Each of them carries a
-routing obstruction one wire wide (0.032 um) over the whole die height, 1,587 of the 4,759
+routing obstruction one wire wide (0.032 um) over the whole die height, 1,436 of the 4,307
 M7 tracks. Our own M7 shapes stay on the two tracks in between, where a 0.032 um wire keeps
 the 0.032 um spacing to the chip's wire.
 
@@ -253,13 +253,13 @@ The grid runs from the M1 and M2 rails up to M9, whose straps are the block's su
 The M7 straps are the awkward layer: they must fit between two reserved tracks, so they are
 one minimum wire wide and carry 12.5 ohm per um. We avoid running current along them. M8 lies
 exactly over M6, strap for strap, so the V6 and V7 cuts of each crossing sit on the same spot
-of an M7 strap, and the M7 strap between them is only the cut's landing. With 57 M7 straps per
-net across the core and 28 M6 straps per net, there are about 1,600 stacked crossings per net.
+of an M7 strap, and the M7 strap between them is only the cut's landing. With 51 M7 straps per
+net across the core and 26 M6 straps per net, there are about 1,300 stacked crossings per net.
 
-For a first budget we take 160 mA per net at 0.7 V: the macros at the specification's 39 mW,
-40 mW of logic at 10% input activity on the placed netlist, and 30 mW allowed for the clock
-trees. The workload's activity replaces this estimate once the bench runs on the netlist. The
-drop then stays below 1%:
+For a first budget we take 160 mA per net at 0.7 V, about 1.3 times the sum of the macros at
+the specification's 39 mW, 16 mW of logic at 10% input activity on the placed netlist, and
+30 mW allowed for the clock trees. The workload's activity replaces this estimate once the
+bench runs on the netlist. The drop then stays below 1%:
 
 .. list-table::
    :header-rows: 1
@@ -270,12 +270,12 @@ drop then stays below 1%:
      - under 0.1 mV
    * - M8 between M9 straps (1.2 ohm/um, 5.4 um band)
      - 0.4 mV
-   * - V7 and V6 stacks, three cuts each, 0.1 mA a stack
-     - 0.6 mV
+   * - V7 and V6 stacks, three cuts each, 0.12 mA a stack
+     - 0.7 mV
    * - M6 between M7 straps, and M5 between M6 straps
      - 0.5 mV
    * - M2 to M5 via stacks and the rails
-     - 1.1 mV
+     - 0.8 mV
    * - total
      - about 3 mV, 0.4%
 
@@ -300,21 +300,22 @@ Clocks
    * - ``clk_core``
      - 889 ps
      - north edge, centre
-     - about 8,570 flops (engine, arbiter, read side of every tile, the register block's core
-       side), the 22 macros' read clocks, the 6 context macros' write clocks, all 12 clock
-       gates
+     - about 8,150 flops (engine, arbiter, read side of every tile, the register block's core
+       side), the 22 macros' read clocks, the 6 context macros' write clocks, 77 clock gates
+       (65 of them in the register block's core side)
    * - ``pN_byte_clk``
      - 3.2 ns
      - south edge, middle of port N's group
-     - about 1,010 flops of port N's byte strip and tile write side, its two FIFO macros'
-       write clocks
+     - about 840 flops of port N's byte strip and tile write side, its two FIFO macros' write
+       clocks, 96 clock gates (64 on the tag rows, 16 each in lane alignment and beat packing)
    * - ``reg_clk``
      - 5.0 ns
      - west edge, top of the register group
-     - 786 flops of the register block
+     - about 800 flops and 25 clock gates of the register block
 
 Each byte clock gets a small tree inside its own tile, and ``reg_clk`` one in the west. The
-``clk_core`` tree is built from the north centre. The macro clock pins are taken off the tree
+``clk_core`` tree is built from the north centre. The RTL has 870 clock gates in all, which
+the trees must balance against the free branches. The macro clock pins are taken off the tree
 before clock tree synthesis and joined to the register tree after it, so that they are clocked
 near the flops' latency rather than on a separate macro tree. The clock gates are the RTL's
 ``csirx_clock_gate`` wrappers, each mapped in synthesis to one ``ICGx1_ASAP7_75t_R`` with its

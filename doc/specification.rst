@@ -169,3 +169,69 @@ Engine interfaces (core clock)
 
 ``OVERFLOW`` and ``SOT_ERR`` events come from each port's byte side as toggles through
 ``csirx_sync``, detected in the core domain.
+
+Resets
+------
+
+Each domain has its own asynchronous active-low reset. It is asserted at once through
+``csirx_reset_sync`` and released two edges of the domain's clock after the pin rises. The
+synchronizer flops are the only flops with an asynchronous reset, and they stay out of scan
+because ``scan_mode`` holds their outputs released. Every other flop has a synchronous reset,
+since ASAP7's scan flops have none.
+
+A byte side is reset by its own ``pN_rst_n`` or by ``core_rst_n``. Its reset-done flag is one
+more reset-synchronizer stage behind the byte-side synchronizer, cleared asynchronously by
+either reset, so it can rise only after byte-clock edges have cleared the write pointer. It
+reaches the core through ``csirx_sync``. The core side holds port n in reset while its
+synchronized ``pN_rst_n`` is asserted, while reset-done is low, or while the engine is still
+discarding the port's beats (``port_flush``). A port whose byte clock is stopped therefore
+stays in reset, however short the reset pulse was.
+
+A port reset never opens the shared stages' clock gates. The engine latches it per port and
+drops that port's beats, with their write-backs, each time the pipeline moves, until no beat of
+the port can remain. Only ``core_rst_n`` opens every gate.
+
+The register block watches the core reset and each byte-side reset through ``csirx_sync``. A
+counter read that meets a core reset is answered with zero at once, and each configuration
+channel is sent again once its receiver leaves reset.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must last long enough for every clock that acts on it to see it. Inside its own
+domain one edge is enough, because the synchronizer asserts at once. The longest path is the
+register block seeing a core or byte-side reset: two ``reg_clk`` flops plus one edge to act,
+15 ns at 200 MHz. The byte side needs one byte-clock edge to clear its flops, 3.2 ns, and the
+core side's port state clears asynchronously through its own synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Must clear
+     - Longest need
+     - Minimum length
+   * - ``pN_rst_n``
+     - byte side, core-side port state, configuration resend
+     - 3 ``reg_clk`` cycles, 15 ns
+     - 80 ns
+   * - ``core_rst_n``
+     - core, every byte side, register block's read channel
+     - 3 ``reg_clk`` cycles, 15 ns
+     - 80 ns
+   * - ``reg_rst_n``
+     - register block
+     - 2 ``reg_clk`` cycles, 10 ns
+     - 80 ns
+
+We state 16 cycles of the slowest clock, 80 ns, for every reset. This leaves a factor of five
+over the longest need, so that a slower register clock or an extra synchronizer stage does
+not change the rule. The bench applies every reset at exactly 80 ns, alone and together, at
+swept phases against each clock.
+
+Further sections
+----------------
+
+The floorplan, power grid and clocking plan are in the floorplan document, and the Murphi
+models of the credit loop and the context pipeline, with what they found, are in the model
+checking document.

@@ -534,30 +534,23 @@ module csirx_engine #(
   assign merge_valid = merge_pseudo | merge_beat;
   assign merge_ctx = merge_pseudo ? e2_ctx : e1_ctx;
 
-  // Newest merge state of the context. The matches with E2 to E4 are registered, see
-  // below, and the line number is incremented on each copy ahead of the select, to keep
-  // the adder off the macro read path.
-  logic                  hit_merge_e2;
-  logic                  hit_merge_e3;
-  logic                  hit_merge_e4;
+  // Newest merge state of the context. The matches with E2 to E4 are registered (see
+  // the context matches further down), and the line number is incremented on each copy
+  // ahead of the select, to keep the adder off the macro read path.
+  logic                  select_e2;
   logic                  next_hit_e3;
   logic                  next_hit_e4;
-  logic                  select_e2;
   logic [MERGE_BITS-1:0] state;
   logic [15:0]           line_plus;
 
-  assign hit_merge_e2 = select_e2;
-  assign hit_merge_e3 = next_hit_e3;
-  assign hit_merge_e4 = next_hit_e4;
-
   always_comb begin
-    if (hit_merge_e2) begin
+    if (select_e2) begin
       state = e2_state;
       line_plus = e2_state[LINE +: 16] + 16'd1;
-    end else if (hit_merge_e3) begin
+    end else if (next_hit_e3) begin
       state = e3_state;
       line_plus = e3_state[LINE +: 16] + 16'd1;
-    end else if (hit_merge_e4) begin
+    end else if (next_hit_e4) begin
       state = e4_state;
       line_plus = e4_state[LINE +: 16] + 16'd1;
     end else begin
@@ -898,12 +891,11 @@ module csirx_engine #(
 
   // Context matches between neighbouring slots, registered a cycle ahead. The pipeline
   // moves one stage per clock, so the slot entering a stage meets next cycle what is one
-  // stage ahead of it now.
+  // stage ahead of it now. Both candidates for the next E1 slot are compared and the
+  // late hold only chooses.
   logic       hit_e3;
   logic       hit_e4;
   logic       hit_e6;
-
-  // Both candidates for the next E1 slot are compared, the late hold only chooses
   logic [2:0] held_hits;
   logic [2:0] new_hits;
   logic [2:0] next_hits;
@@ -952,7 +944,6 @@ module csirx_engine #(
   // A context part is written back as the last slot of a run of its context leaves
   assign a_write = e4_valid & ~(e3_valid & (e3_ctx == e4_ctx));
   assign b_write = e6_valid & ~(e5_valid & (e5_ctx == e6_ctx));
-
 
   csirx_ctx_store #(
     .MERGE_BITS  (MERGE_BITS),

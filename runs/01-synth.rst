@@ -3,7 +3,9 @@ First synthesis of the full RTL
 
 The first ``make synth`` on the complete RTL (all units linted clean) gave 107,697 cells, more
 than twice the 50,000 of the size estimate in the specification. The count is per unit, from
-the hierarchical netlist (``build/flow/cells_by_unit.txt``); every instance of a unit counts.
+the hierarchical netlist (``build/flow-synth1/cells_by_unit.txt``); every instance of a unit
+counts. The RTL was the version that first linted clean, before the first integrated commit;
+run 06 gives the counts of the committed RTL.
 
 .. list-table::
    :header-rows: 1
@@ -130,4 +132,5 @@ Outline
     cell area with scan flops 15434.2 um2, macros 5430.7 um2
     outline at 50%: TILE_SITES=700 CORE_ROWS=560, core 302.40 x 151.20 um
 
-The starting outline of 248.4 x 124.2 um is run 02; the flow now uses the outline above.
+The starting outline of 248.4 x 124.2 um is run 02, and run 04 uses the outline above. The
+flow now uses the one that the committed RTL gives, 273.46 x 136.62 um (run 06).

@@ -29,8 +29,9 @@ on utilization, and the early sign-off run passed:
     PASS  sdc          29 of 29 items passed, 434 s
     SIGNOFF PARTIAL csirx (not signed off): 5 passed; ...
 
-Decision: the flow takes the outline that the rule gives at 50% for this netlist, 302.4 x
-151.2 um (``TILE_SITES=700 CORE_ROWS=560``, run 04). The worst paths are the same in both
+Decision: the outline follows the rule at 50% for the netlist at hand, 302.4 x 151.2 um for
+this one (``TILE_SITES=700 CORE_ROWS=560``, run 04), and 273.46 x 136.62 um for the committed
+RTL (run 06). The worst paths are the same in both
 outlines and lie in the engine; run 04 lists them.
 
 .. list-table::

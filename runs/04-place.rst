@@ -1,9 +1,10 @@
-Placement with the flow as committed
-====================================
+Placement of the first RTL at 50%
+=================================
 
 The first synthesis (run 01) placed in the 50% outline, 302.4 x 151.2 um (700 sites by 560
-rows), with the context macros of group A in the centre pair. This is what ``make place``
-builds from a clean checkout; its databases are in ``build/flow/``.
+rows), with the context macros of group A in the centre pair. The RTL was the version
+that first linted clean, before the first integrated commit (run 06 has the committed RTL).
+Its databases are in ``build/flow-first-rtl/``.
 
 ::
 
@@ -52,7 +53,8 @@ All 54 violating endpoints are in ``csirx_engine``. Grouped by start and end reg
      - an engine register that synthesis named ``_17966_``
      - ``e1_enabled``
 
-The worst path has 34 stages, which is where the time goes; two of them are placement buffers.
+The worst path has 34 stages, which is where the time goes; five of them are buffers that the
+resizer added.
 It starts at the merge read address in ``csirx_ctx_store``, where the compare with the last
 group A write (``merge_hit``) picks between that write and the macro's read data
 (``merge_view``, 9 stages, 381 ps). In ``csirx_engine`` the newest-copy select against E2 to
@@ -90,7 +92,7 @@ Figures
    * - SLVT share
      - 27.3%
 
-``scripts/check_floorplan.tcl`` passes:
+``scripts/check_floorplan.tcl`` passes (the run's databases were in ``build/flow/`` then):
 
 ::
 
@@ -162,7 +164,7 @@ On 4 threads, with a second flow running beside it:
    * - total from synthesis
      - 72.2
 
-.. image:: place.png
+.. image:: place_first_rtl.png
 
 Not checked here: hold with real clocks, routing congestion, IR drop and the scan chains,
 which come with the clock trees, routing and stitching.

@@ -4,3 +4,4 @@ run,netlist,outline_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 03-place-no-slvt,synthesis without SLVT,302.8x151.5,detailed placement,-331.5,-30404,-16.1,0.099,0,15605,45.9,1.4,67.6
 04-place (group A east),first synthesis,302.4x151.2,detailed placement,-217.8,-6755,-16.3,0.099,0,15527,45.8,27.3,62.2
 04-place,first synthesis,302.4x151.2,detailed placement,-204.1,-5187,-16.2,0.099,0,15494,45.8,27.3,60.3
+06-place-committed,committed RTL,273.5x136.6,detailed placement,-2.7,-15.3,-16.4,0.100,0,11895,46.4,18.0,35.5
