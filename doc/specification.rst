@@ -170,6 +170,52 @@ Engine interfaces (core clock)
 ``OVERFLOW`` and ``SOT_ERR`` events come from each port's byte side as toggles through
 ``csirx_sync``, detected in the core domain.
 
+Engine pipeline
+---------------
+
+Stages are counted from the cycle in which a beat is registered at E0, with
+``m_axis_tready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work ahead of the register
+   * - E0
+     - 0
+     - input register and one skid entry; ``hold`` is one flop, the output hold or both
+       entries full
+   * - E1
+     - 1
+     - header ECC, payload and CRC bytes left per port, group A read from the raw channel
+       bits; a header whose ECC corrected a bit is replayed once with the corrected fields
+   * - E2
+     - 2
+     - context merge (frame, line, residue count), events
+   * - E3, E4
+     - 3, 4
+     - unpack window and residue, components by data type, CRC check; group A written back
+       by the last slot of a context run, group B read
+   * - E5, E6
+     - 5, 6
+     - rotate, merge with the partial word; group B written back
+   * - E7, E8
+     - 7, 8
+     - output register with one skid entry, output port register
+
+This differs from the plan in four ways. The context read is issued at E0 rather than
+prefetched during G1 to G4, so the grant is not used by the engine. CRC, word count and
+packet type are kept per port in flops, because a port has one open packet at a time. Every
+line whose last beat carries payload takes a separate line-end slot, not only a beat that
+makes two words. Below 16 lanes the unpacker stalls through residue passes behind the same
+two-entry input buffer, with no burst-deep buffer. The third point is why the workload's
+engine latency reads 11 cycles where the bound is 9: when line ends of different contexts
+come close together, beats wait in the input buffer. Returning to the plan's rule (an extra
+slot only for a beat that makes two words, absorbed ahead of E0) is the next change to the
+engine.
+
+
 Resets
 ------
 
