@@ -204,16 +204,17 @@ Stages are counted from the cycle in which a beat is registered at E0, with
      - 7, 8
      - output register with one skid entry, output port register
 
-This differs from the plan in four ways. The context read is issued at E0 rather than
+This differs from the plan in three ways. The context read is issued at E0 rather than
 prefetched during G1 to G4, so the grant is not used by the engine. CRC, word count and
-packet type are kept per port in flops, because a port has one open packet at a time. Every
-line whose last beat carries payload takes a separate line-end slot, not only a beat that
-makes two words. Below 16 lanes the unpacker stalls through residue passes behind the same
-two-entry input buffer, with no burst-deep buffer. The third point is why the workload's
-engine latency reads 11 cycles where the bound is 9: when line ends of different contexts
-come close together, beats wait in the input buffer. Returning to the plan's rule (an extra
-slot only for a beat that makes two words, absorbed ahead of E0) is the next change to the
-engine.
+packet type are kept per port in flops, because a port has one open packet at a time. Below
+16 lanes the unpacker stalls through residue passes behind the same two-entry input buffer,
+with no burst-deep buffer.
+
+A line's last beat takes a second slot only when it makes two output words, as the plan's
+rule for output slots says, or when it leaves whole pixel groups in the residue to unpack. The merge state carries
+each context's partial-word count for that decision. An earlier version gave every line end a
+slot of its own, and when line ends of different contexts came close together, beats waited in
+the input buffer and the engine latency reached 11 cycles.
 
 
 Resets

@@ -49,7 +49,7 @@ module csirx_engine #(
   localparam int RESIDUE_BYTES = (P < 16) ? 10 : 6;
   localparam int RESIDUE_INDEX = $clog2(RESIDUE_BYTES + 1);
   localparam int BEAT = 146;
-  localparam int MERGE_BITS = 43;
+  localparam int MERGE_BITS = 47;
   localparam int UNPACK_BITS = 53;
 
   // Data type to unpacking class
@@ -507,6 +507,7 @@ module csirx_engine #(
   localparam int LINE_TYPE = 32;
   localparam int OPEN = 38;
   localparam int RESIDUE = 39;
+  localparam int COUNT = 43;
 
   logic [MERGE_BITS-1:0] merge_view;
   logic [6:0]            e2_ctx;
@@ -646,23 +647,60 @@ module csirx_engine #(
   assign any_components = slot_active & step_sel[9];
   assign residue_next = slot_active ? step_sel[3:0] : residue;
 
-  // Line end: a slot that also brings components asks for one more slot to end the line
+  // Components in the context's partial word, kept with the merge state so that a line's
+  // last beat knows whether it makes two words. Each copy of the state is checked ahead
+  // of the select, as for the step. Result: {past one word, at least one word}
+  function automatic logic [1:0] fill(input logic [4:0] added, input logic [3:0] count,
+                                      input logic fresh);
+    logic [5:0] total;
+    total = (fresh ? 6'd0 : 6'(count)) + 6'(added);
+    fill = {total > 6'(P), total >= 6'(P)};
+  endfunction
+
+  logic [1:0] fill_e2;
+  logic [1:0] fill_e3;
+  logic [1:0] fill_e4;
+  logic [1:0] fill_view;
+  logic [1:0] fill_sel;
+
+  assign fill_e2 = fill(step_e2[8:4], e2_state[COUNT +: 4], e1_sop);
+  assign fill_e3 = fill(step_e3[8:4], e3_state[COUNT +: 4], e1_sop);
+  assign fill_e4 = fill(step_e4[8:4], e4_state[COUNT +: 4], e1_sop);
+  assign fill_view = fill(step_view[8:4], merge_view[COUNT +: 4], e1_sop);
+
+  always_comb begin
+    if (select_e2) begin
+      fill_sel = fill_e2;
+    end else if (next_hit_e3) begin
+      fill_sel = fill_e3;
+    end else if (next_hit_e4) begin
+      fill_sel = fill_e4;
+    end else begin
+      fill_sel = fill_view;
+    end
+  end
+
+  // Line end: a line's last beat ends the line in its own slot, unless it makes two
+  // words or leaves whole groups, and then one more slot ends the line. Residue passes
+  // keep the extra slot whenever they bring components.
   logic end_due;
   logic terminate;
+  logic two_words;
+  logic hold_allowed;
   logic split;
   logic line_end;
   logic extra;
 
   assign end_due = merge_pseudo ? e2_end_due : ((active & e1_packet_end & ~e1_sync) | line_end_packet);
   assign terminate = merge_beat & e1_term;
-  assign split = end_due & any_components;
-  assign line_end = terminate | (end_due & ~any_components);
+  assign two_words = merge_pseudo | step_sel[10] | (hold_allowed ? fill_sel[1] : fill_sel[0]);
+  assign split = end_due & any_components & two_words;
+  assign line_end = terminate | (end_due & ~split);
 
   // A word filled before the packet's last beat is not held for m_axis_tlast. At 16
   // lanes a slot's components always reach into its own beat. Below 16, residue passes
   // can fill a word late, so we track where the last beat's bytes start in the window
   // (the boundary) and hold only a word whose last component reaches into them.
-  logic hold_allowed;
 
   if (P < 16) begin : g_boundary
     logic [RESIDUE_SLOTS-1:0] step_hold;
@@ -704,6 +742,15 @@ module csirx_engine #(
     assign extra = split | (~end_due & groups_left);
   end
 
+  // Partial word count after the slot, modulo the lane count
+  logic [3:0] count_base;
+  logic [5:0] count_total;
+  logic [3:0] count_next;
+
+  assign count_base = line_begin ? 4'd0 : state[COUNT +: 4];
+  assign count_total = 6'(count_base) + 6'(components);
+  assign count_next = (count_total >= 6'(P)) ? 4'(count_total - 6'(P)) : count_total[3:0];
+
   logic [MERGE_BITS-1:0] state_next;
 
   always_comb begin
@@ -721,6 +768,7 @@ module csirx_engine #(
     end
     state_next[OPEN] = ~line_end & (state[OPEN] | long_begin);
     state_next[RESIDUE +: 4] = line_end ? 4'd0 : residue_next;
+    state_next[COUNT +: 4] = line_end ? 4'd0 : count_next;
   end
 
   // Per-port discard of a packet's remaining beats

@@ -1,8 +1,9 @@
 // Output packer, stages E3 to E6. E3 counts the components in the context's partial word
 // and decides what each slot emits (one word at most), E5 rotates the slot's components
-// to that count, and E6 merges them with the partial word. A word that a line's last
-// beat fills exactly is held as a full partial word and leaves with the line end slot
-// right behind it, so that it carries m_axis_tlast.
+// to that count, and E6 merges them with the partial word. A line's last beat usually
+// ends the line in its own slot. One that makes two words, or leaves whole groups in the
+// residue, gets a line end slot right behind it, and a word it fills exactly is held as a
+// full partial word for that slot, so that it carries m_axis_tlast.
 module csirx_out_pack #(
   parameter int PIXEL_LANES = 16
 ) (
@@ -111,8 +112,13 @@ module csirx_out_pack #(
     if (slot_frame_start | slot_frame_end) begin
       emit = 1'b1;
     end else if (slot_line_end) begin
+      // A line's last beat that makes one word ends the line itself
       emit = 1'b1;
-      keep = slot_terminate ? 5'd0 : base;
+      keep = slot_terminate ? 5'd0 : total[4:0];
+      if (slot_components != 5'd0) begin
+        from_partial = base;
+        rotate = base[3:0];
+      end
       count_next = 5'd0;
       emitted_next = 1'b0;
       line_start = ~base_emitted;

@@ -5,3 +5,4 @@ run,netlist,outline_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 04-place (group A east),first synthesis,302.4x151.2,detailed placement,-217.8,-6755,-16.3,0.099,0,15527,45.8,27.3,62.2
 04-place,first synthesis,302.4x151.2,detailed placement,-204.1,-5187,-16.2,0.099,0,15494,45.8,27.3,60.3
 06-place-committed,committed RTL,273.5x136.6,detailed placement,-2.7,-15.3,-16.4,0.100,0,11895,46.4,18.0,35.5
+07-ci-d011f90,commit d011f90 from a clean clone,273.5x136.6,detailed placement,-1.9,-4.9,-16.4,,0,,46,16.5,53
