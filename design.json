@@ -147,7 +147,9 @@
       "+test=port_resets",
       "+test=resets",
       "+test=errors",
-      "+test=registers"
+      "+test=registers",
+      "+test=lanes",
+      "+test=channels"
     ]
   },
   "spec": "doc/specification.rst",
