@@ -23,9 +23,8 @@ step() {
     tail -n 25 "$log/$name.log" | sed "s/^/  $name| /"
 }
 
-# Function checks run beside the flow, on their own cores. Mutants join once every bench
-# run passes, since the check needs a passing bench to judge them.
-( step sources make -s bench ) > "$log/function.out" 2>&1 &
+# function checks run beside the flow, on their own cores
+( step sources make -s mutants ) > "$log/function.out" 2>&1 &
 function_pid=$!
 
 step xcheck make -s xcheck
