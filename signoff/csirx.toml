@@ -1,5 +1,8 @@
 include = "signoff/csirx.limits.toml"
 design = "design.json"
+# The rtl check's read of the whole RTL into gates had not finished after the default 15
+# minutes, at 36 GB (run 15's second rtl run); three times every time-out.
+patience = 3
 
 # The database is the routed one; -D stage=3_place (or 4_cts, 5_route) tries the layout and
 # logic checks on an earlier stage while the flow works, and -D flow=DIR reads another flow
