@@ -4,7 +4,7 @@ SIGNOFF_CFG := signoff/csirx.toml
 NUM_CORES ?= 8
 
 .PHONY: all ci lock bench mutants xcheck early check-floorplan clean signoff scan-flush \
-	scan-flush-broken check-routed bus-report
+	scan-flush-broken check-routed check-routed-broken bus-report
 all: final
 
 include flow/flow.mk
@@ -55,6 +55,15 @@ scan-flush-broken: $(FLOW_FINAL)
 check-routed: $(FLOW_FINAL)
 	CHECK_ODB=$(FLOW_FINAL) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
+# the routed block with a signal wire planted on a reserved M7 track (tests/cases), which
+# check-routed must fail with that wire named
+check-routed-broken: $(FLOW_FINAL)
+	PLANT_IN=$(FLOW_FINAL) PLANT_OUT=build/check_routed_broken.odb \
+		openroad -exit -no_init tests/cases/reserved_wire.tcl
+	! CHECK_ODB=build/check_routed_broken.odb openroad -exit -no_init -threads 4 \
+		scripts/check_floorplan.tcl > build/check_routed_broken.out 2>&1
+	grep "MISS: signal net planted_reserved_wire has an M7 shape" build/check_routed_broken.out
+
 # the routed read and output buses against the bus plan
 bus-report: $(FLOW_FINAL)
 	BUS_ODB=$(FLOW_FINAL) openroad -exit -no_init -threads 4 scripts/bus_report.tcl
@@ -64,6 +73,7 @@ signoff: $(FLOW_GDS)
 	$(MAKE) -s scan-flush || status=1; \
 	$(MAKE) -s scan-flush-broken || status=1; \
 	$(MAKE) -s check-routed || status=1; \
+	$(MAKE) -s check-routed-broken || status=1; \
 	$(MAKE) -s bus-report || status=1; \
 	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
