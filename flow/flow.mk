@@ -15,6 +15,7 @@ FLOW_PLACED = $(FLOW_RESULTS)/3_place.odb
 FLOW_CTS = $(FLOW_RESULTS)/4_cts.odb
 FLOW_GRT = $(FLOW_RESULTS)/5_1_grt.odb
 FLOW_ROUTED = $(FLOW_RESULTS)/5_route.odb
+FLOW_ECO = $(FLOW_RESULTS)/5_4_eco.odb
 FLOW_FINAL = $(FLOW_RESULTS)/6_final.odb
 FLOW_GDS = $(FLOW_RESULTS)/6_final.gds
 NUM_CORES ?= 4
@@ -48,7 +49,9 @@ FLOW_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) flow/scan_stitch.tcl flow/
 FLOW_CTS_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) flow/cts_pre.tcl flow/cts_post.tcl
 FLOW_GRT_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) $(FLOW_CONFIG_ROUTE)
 FLOW_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) $(FLOW_CONFIG_ROUTE) $(FLOW_CONFIG_DRT) flow/route_pre.tcl
-FLOW_FINAL_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) $(FLOW_CONFIG_ROUTE) $(FLOW_CONFIG_DRT) flow/route_pre.tcl flow/final_pre.tcl
+FLOW_ECO_INPUTS = $(FLOW_ROUTE_INPUTS) flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_splice.py \
+	flow/eco_finish.tcl scripts/wire_shapes.tcl
+FLOW_FINAL_INPUTS = $(FLOW_ROUTE_INPUTS) flow/final_pre.tcl
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
 # so make compares content rather than dates.
@@ -59,7 +62,7 @@ define flow_stamp
 	@rm -f $(1).new
 endef
 
-.PHONY: synth floorplan place cts grt route final FORCE
+.PHONY: synth floorplan place cts grt route eco final FORCE
 FORCE:
 
 $(FLOW_WORK)/synth.stamp: FORCE
@@ -79,6 +82,9 @@ $(FLOW_WORK)/grt.stamp: FORCE
 
 $(FLOW_WORK)/route.stamp: FORCE
 	$(call flow_stamp,$@,$(FLOW_ROUTE_INPUTS))
+
+$(FLOW_WORK)/eco.stamp: FORCE
+	$(call flow_stamp,$@,$(FLOW_ECO_INPUTS))
 
 $(FLOW_WORK)/final.stamp: FORCE
 	$(call flow_stamp,$@,$(FLOW_FINAL_INPUTS))
@@ -119,6 +125,21 @@ $(FLOW_ROUTED): $(FLOW_GRT) $(FLOW_WORK)/route.stamp
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
 	$(ORFS_DRT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The change on the routed block: eco.tcl edits, places and writes a DEF and guides of the
+# changed nets, eco_route.tcl routes those nets, eco_splice.py puts their wiring into the
+# edited DEF, and eco_finish.tcl fills and writes 5_4_eco.odb. The stage is not yet part of
+# the chain to GDS: its detailed routing has not yet ended clean (run 16), so the final stage
+# still reads 5_route.odb.
+$(FLOW_ECO): $(FLOW_ROUTED) $(FLOW_WORK)/eco.stamp
+	rm -f $(FLOW_RESULTS)/5_4_*
+	$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
+	$(FLOW_SDC_BUILT) > $(FLOW_RESULTS)/5_4_eco_edit.sdc
+	$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route run
+	python3 flow/eco_splice.py $(FLOW_RESULTS)/5_4_eco_edit.def $(FLOW_RESULTS)/5_4_eco_routed.def \
+		$(FLOW_RESULTS)/5_4_eco_spliced.def
+	$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/eco_finish.tcl) RUN_LOG_NAME_STEM=5_4_eco_finish run
+	$(FLOW_SDC_BUILT) > $(FLOW_RESULTS)/5_4_eco.sdc
+
 $(FLOW_FINAL): $(FLOW_ROUTED) $(FLOW_WORK)/final.stamp
 	rm -f $(FLOW_RESULTS)/6_*
 	$(ORFS_DRT) do-finish
@@ -147,4 +168,5 @@ place: $(FLOW_PLACED)
 cts: $(FLOW_CTS)
 grt: $(FLOW_GRT)
 route: $(FLOW_ROUTED)
+eco: $(FLOW_ECO)
 final: $(FLOW_FINAL)

@@ -1,6 +1,7 @@
 # The routed shapes of a net's wire, for the project's own layout scripts: a list of
-# {layer via xMin yMin xMax yMax}, where layer is the metal's name for a wire segment and ""
-# for a via, and via is the via's master (tech or block via) or NULL. This OpenROAD's dbWire
+# {layer via xMin yMin xMax yMax x y}, where layer is the metal's name for a wire segment and
+# "" for a via, via is the via's master (tech or block via) or NULL, and x y is the path's
+# point (a via's origin). This OpenROAD's dbWire
 # has no getShapes in Tcl, so the wire is walked path by path.
 proc csirx_wire_shapes {wire} {
     set shapes {}
@@ -16,7 +17,9 @@ proc csirx_wire_shapes {wire} {
                 if {$via eq "NULL"} {
                     set via [$shape getVia]
                 }
-                lappend shapes [list "" $via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                set point [odb::dbWirePathShape_point_get $path_shape]
+                lappend shapes [list "" $via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+                    [$point getX] [$point getY]]
             } else {
                 lappend shapes [list [[$shape getTechLayer] getName] NULL [$shape xMin] [$shape yMin] \
                     [$shape xMax] [$shape yMax]]
