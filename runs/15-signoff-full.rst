@@ -54,3 +54,12 @@ synchronizer, 26 pins across the block and 47 fF of wire, with no buffer; the fl
 left it alone because the functional constraints hold ``scan_mode`` at 0. The clock-pin slew
 misses are the far sinks of 24 leaf nets (CTS leaf buffers BUFx8 and BUFx12, 6 to 13 sinks,
 some of them register-file clock pins up to 240 ps at SS).
+
+The supply drop, read from this run's ``ir/VDD.voltage.csv``: the worst nodes are all
+register files, each at its centre; standard cells stay under 0.9% everywhere, also next to
+the worst macro. Over the 2% limit: port 7's east FIFO macro (``u_ram_low``) 2.57%, port 4's
+2.09% and port 1's 2.06%; the other ``u_ram_low`` macros read at most 1.91%, the
+``u_ram_high`` ones at most 1.72%, the context macros (2.5 mW each) at most 1.96%. That points
+to each macro's own feed (its M4 supply stripes meet only the M5 straps that cross it, at the
+5.4 um pitch of the core grid) rather than the upper mesh; the drop was not read layer by
+layer. The macro power is the specification's (1.5 mW for a 64x64 register file).

@@ -93,9 +93,11 @@ Open:
   the edited DEF (`flow/eco_splice.py`). In the fifth attempt the router went from 532 to 7
   violations in three iterations and stayed at 7; the run was left going when this version
   was written, and what the 7 are is not yet known.
-- The IR drop needs a floorplan change: the east FIFO macro's M4 supply stripes meet only the
-  one or two M5 straps that cross its 8.4 um width (a denser macro grid), so the whole flow runs
-  again, about 5.5 hours with detailed routing.
+- The IR drop: in run 15 every register file's centre is the worst node of its area (port 7's
+  east FIFO macro 2.57%, ports 4 and 1 2.09% and 2.06%, standard cells under 0.9%), which
+  points to the macros' own feed (their M4 stripes meet only the M5 straps that cross them) and
+  a denser macro grid. That changes the floorplan, so the whole flow runs again, about 5.5
+  hours with detailed routing.
 - Routing took 3 h 54 min on 8 threads (run 13), because global routing loads M2 and M3 with
   68% of its demand; a global-route trial with higher adjustments on M2 and M3 moved a
   quarter of M2's demand upward for the same wire length, not yet run through detailed
