@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Engineering change on the routed block, splice step.
 
-eco_route.tcl routes the changed nets with every other net held as a special net, so the
-NETS section of its DEF holds exactly the nets that it routed. This puts each of those
-entries, wiring and all, in place of the same net's entry in the edited DEF (from eco.tcl),
-whose other nets keep their wires, and writes the spliced DEF.
+eco.tcl removed the wires of the nets that it changed; eco_route.tcl routed those nets with
+every other net held as a special net, whose regular wiring its DEF no longer holds. This
+puts the routed DEF's entry of each net that has no wiring in the edited DEF in place of that
+entry, and keeps every other entry of the edited DEF, wires and all (a first version took
+every entry of the routed DEF and lost the held nets' wires).
 
 usage: eco_splice.py EDITED_DEF ROUTED_DEF OUT_DEF
 """
@@ -51,8 +52,11 @@ def main():
     out_nets = []
     replaced = 0
     for name, text in entries(edited, start, end):
-        if name in routed_nets:
-            text = routed_nets.pop(name)
+        if name not in routed_nets:
+            raise SystemExit(f"eco_splice: net {name} of the edited DEF is not in the routed DEF")
+        routed_text = routed_nets.pop(name)
+        if not any("ROUTED" in line for line in text):
+            text = routed_text
             replaced += 1
         out_nets.extend(text)
     if routed_nets:

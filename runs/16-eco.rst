@@ -81,29 +81,75 @@ attempt    setup                                                         result
                                                                          engine nets were open
 5          held nets as special nets whose wire shapes are copied into   532 violations after
            special wires (1,635,350 shapes of 91,753 nets); the          iteration 0, 30 after the
-           router's DEF gives only the changed nets, which               first, then 7 in every
-           eco_splice.py puts into the edited DEF; the 5 engine nets     later iteration; still
-           whose wire incremental global routing dropped after a pin     going (64 iterations at
-           swap that the resizer made and undid are routed again too     most) when this record
-           (385 nets, 5,542 guides)                                      was written
+           router's DEF gives only the changed nets, which               first, then 7 in each of
+           eco_splice.py puts into the edited DEF; the 5 engine nets     the next 44; the router
+           whose wire incremental global routing dropped after a pin     stopped after 46
+           swap that the resizer made and undid are routed again too     iterations and 79 minutes
+           (385 nets, 5,542 guides)                                      with 7 M2 shorts
 =========  ============================================================  =========================
 
 Iteration 0 takes about 5 minutes per tenth of the die at 8 threads while every net is open
 to the router (attempts 1 and 2), and 4 minutes in all with the unchanged nets held as
 special (attempt 3); pin access takes 8 minutes.
 
+The seven shorts
+----------------
+
+All seven are on M2, each between a net that the stage routed and one that it held (checked
+against the guide file of the routed nets; names
+as in the router's report, without the escapes; insert_buffer appends a number to the names it
+is given)::
+
+    u_engine/partial_out[126]             u_engine/u_out_pack/_00384_             (89.99, 77.63)
+    g_port[3].u_port_fifo/net9733         u_read_merge/net20671                   (110.62, 10.64)
+    u_read_merge/_179_                    u_read_merge/_251_                      (110.44, 10.60)
+    g_port[4].u_port_fifo/_0246_          g_port[5].u_port_fifo/eco_scan_mode_520635  (175.93, 43.78)
+    eco_clknet_720645                     g_port[3].u_port_fifo/read_gray_byte[0] (118.62, 34.78)
+    eco_scan_mode_120631                  u_regs/net8950                          (55.51, 48.10)
+    g_port[0].u_port_fifo/net10356        g_port[1].u_port_fifo/_0251_            (52.48, 41.65)
+
+The held side cannot move, so the router cannot mend them; the held nets named here have to
+join the nets routed again (their wires removed and their guides kept) in the next attempt.
+
+The splice step's first version took every entry of the router's DEF, in which the held nets
+have no regular wiring, and the last step's extraction then found 5,925 resistor segments;
+it now takes only the entries of nets without wiring in the edited DEF (446: the 385 changed
+nets and 61 nets of one pin). It was seen to copy a DEF onto itself unchanged and to fail on a
+routed DEF that lacks a net of the edited one.
+
+The changed block, extracted
+----------------------------
+
+With the corrected splice, the last step read the whole block again (835,146 resistor
+segments, as many as before the change but for the new nets), lengthened 204 M7 strap ends,
+and wrote ``5_4_eco.odb`` with the seven shorts in it. Its own extraction and timing, flow
+corners slow and fast::
+
+    worst slack max +27.89 ps   tns max 0.00        (before: -18.17, -80.44)
+    worst slack min -36.81 ps   tns min -1968.73    (before: -11.25, -36.00)
+    clock pins over 55 ps at the slow corner: 74    (before: 176)
+    max slew: eco_scan_mode_720654/A 466.67 ps, eco_scan_mode_620653/A 462.52 ps,
+              eco_scan_mode_220649/A 330.51 ps (limit 320); no other pin over
+
+So the change mends setup and most of the slew, and halves the slow clock pins, but it breaks
+hold: the worst endpoints are register-file address pins (``u_merge_ram`` ``raddr_in[0]``
+-36.8 ps, ``g_word_ram[1]`` ``waddr_in[3]`` -27.3 ps, port 5's FIFO ``waddr_in[3]`` -14.0 ps)
+and registers whose clock now comes through a new leaf buffer (``g_port[7].u_port_fifo``
+``port_avail[5]`` -32.7 ps). The new leaf buffers delay the clock of the sinks behind them,
+register-file clock pins among them, by more than the resizer's estimate of their input wire
+allowed for, and the hold repair ran on that estimate. The scan_mode trunk from the port
+buffer (BUFx12f) across the block still reaches its far group buffers at 0.47 ns: it needs
+repeaters. Not yet run: any sign-off check on this database (the final stage has not read it).
+
 Where it stands
 ---------------
 
 The stage is committed as ``make eco`` and is not part of the chain to GDS: the final stage
-still reads ``5_route.odb``, so every sign-off figure of this version is run 15's. The seven
-violations that the fifth attempt keeps are not yet read (the router writes its report at the
-end); they may lie between a new wire and a held net's shape, which the router cannot move.
-``eco_splice.py`` was seen to copy a DEF onto itself unchanged and to fail on a routed DEF
-with a net that the edited one lacks. Next: read the seven markers, end the routing sooner if
-they stay, run the splice and the last step, then the final stage and a whole sign-off run on
-the changed block.
+still reads ``5_route.odb``, so every sign-off figure of this version is run 15's. Next: leave
+the register files' clock pins on their leaf nets (or repair hold after the routing, on the
+extraction), put repeaters on the scan_mode trunk, route the seven held nets of the shorts
+again with the changed ones, then the final stage and a whole sign-off run on the changed
+block.
 
-What the stage does not reach: the IR drop at port 7's east FIFO macro (its M4 supply stripes
-meet only the one or two M5 straps that cross its 8.4 um width; a denser macro grid changes
-the floorplan) and the rtl check.
+What the stage does not reach: the IR drop at the register files (run 15 points to their own
+feed and a denser macro grid, a floorplan change) and the rtl check.

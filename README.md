@@ -91,8 +91,15 @@ Open:
   and neither sees nor keeps a net made special with its wire as it was; the stage therefore
   routes from a DEF with every other net held as special wires and splices the new wiring into
   the edited DEF (`flow/eco_splice.py`). In the fifth attempt the router went from 532 to 7
-  violations in three iterations and stayed at 7; the run was left going when this version
-  was written, and what the 7 are is not yet known.
+  violations in three iterations and stopped there after 46: seven M2 shorts, each between a
+  routed net and a held one, which the held side keeps it from mending; those held nets are
+  to be routed again with the changed ones. The changed block, extracted by the stage itself
+  (not by sign-off): setup +27.9 ps (from -18.2), slew mended but for the `scan_mode` trunk
+  (0.47 ns at its far group buffers: it needs repeaters), clock pins over 55 ps at the slow
+  corner 74 (from 176), but hold -36.8 ps (TNS -1,969 ps), mostly at register-file address
+  pins whose macro clock now comes through a new leaf buffer that the hold repair's estimate
+  underrated. So the next attempt leaves the register files' clock pins alone or repairs hold
+  on the extraction after routing.
 - The IR drop: in run 15 every register file's centre is the worst node of its area (port 7's
   east FIFO macro 2.57%, ports 4 and 1 2.09% and 2.06%, standard cells under 0.9%), which
   points to the macros' own feed (their M4 stripes meet only the M5 straps that cross them) and
