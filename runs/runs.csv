@@ -23,4 +23,5 @@ run,netlist,outline_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 14-signoff,commit 438b96c,273.5x136.6,sign-off groups on the routed block (extracted; setup SS func),-18.2,-80.4,-5.8,,0,13354,50.7,17.4,
 15-signoff-full,commit 438b96c,273.5x136.6,whole sign-off run on the routed block (SIGNOFF FAIL; setup SS func; 46 deck markers),-18.2,-80.4,-5.8,,0,13354,50.7,17.4,58
 16-eco-edit,commit 438b96c,273.5x136.6,ECO edits on the routed block (own extraction; changed nets estimated),4.1,0,6.1,,,,,,6
-16-eco-route-5,commit 438b96c,273.5x136.6,ECO detailed routing of 385 changed nets (532 then 7 violations; not finished),,,,,7,,,,
+16-eco-route-5,commit 438b96c,273.5x136.6,ECO detailed routing of 385 changed nets (532 then 7 M2 shorts after 46 iterations),,,,,7,,,,79
+16-eco-extracted,commit 438b96c,273.5x136.6,ECO block with the 7 shorts (own extraction; flow corners),27.9,0,-36.8,,7,,,,
