@@ -17,7 +17,9 @@ north edge.
 The figures come from the RTL of commit 438b96c with the flow of commit 3592210 (routed block
 of run 13): the whole sign-off run 15 (`signoff run signoff/csirx.toml -j 5 --record`, every
 check in one run, 58 minutes, recorded in `runs/signoff.csv`), the own checks of `make
-signoff`, and the bench, coverage and mutants as that run made them. Sign-off's timing is on
+signoff` (check-routed, its planted-wire twin and the bus comparison run again on that block
+with this version's scripts; the scan flush as of commit a10d5d2), and the bench, coverage
+and mutants as that run made them. Sign-off's timing is on
 its own extraction at SS, TT and FF, in both modes, with 5% OCV, the 10% macro derate and
 uncertainty; the register files have a typical view only, so paths through them are
 estimates. The scripted change on the routed block (`make eco`, run 16) postdates these
