@@ -127,6 +127,30 @@ module csirx_engine #(
 
   localparam logic [RESIDUE_SLOTS*5*32*STEP_BITS-1:0] STEP = build_steps();
 
+  // We look steps up in a copy of the table with 256 entries for each residue count, indexed
+  // by {residue, class, payload}, which Yosys reads as a multiplexer tree. A variable
+  // part-select of the flat table becomes a shifter as wide as the table, and the read for
+  // the RTL equivalence check runs out of memory on it. The entries of classes 5 to 7, which
+  // never occur, continue the flat order into the next residue count, so each index reads
+  // the entry that the flat table holds there.
+  function automatic logic [RESIDUE_SLOTS*256*STEP_BITS-1:0] build_lookup();
+    logic [RESIDUE_SLOTS*256*STEP_BITS-1:0] lookup;
+    for (int r = 0; r < RESIDUE_SLOTS; r++) begin
+      for (int i = 0; i < 256; i++) begin
+        if (160 * r + i < RESIDUE_SLOTS * 160) begin
+          lookup[STEP_BITS*(256*r+i) +: STEP_BITS] = STEP[STEP_BITS*(160*r+i) +: STEP_BITS];
+        end else begin
+          lookup[STEP_BITS*(256*r+i) +: STEP_BITS] = 'x;
+        end
+      end
+    end
+    return lookup;
+  endfunction
+
+  logic [RESIDUE_SLOTS*256-1:0][STEP_BITS-1:0] step_lookup;
+
+  assign step_lookup = build_lookup();
+
   // Pipeline clock, stopped by the hold. Only the core reset opens it.
   logic out_hold;
   logic out_hold_next;
@@ -602,7 +626,7 @@ module csirx_engine #(
   // Slots of the E1 beat, one for each residue count
   always_comb begin
     for (int r = 0; r < RESIDUE_SLOTS; r++) begin
-      step[r] = STEP[STEP_BITS*(160*r+32*int'(e1_class)+int'(e1_payload)) +: STEP_USED];
+      step[r] = STEP_USED'(step_lookup[{RESIDUE_INDEX'(r), e1_class, e1_payload}]);
     end
   end
 
@@ -610,7 +634,7 @@ module csirx_engine #(
   logic [RESIDUE_INDEX-1:0] e2_residue_next;
 
   assign e2_residue_next = e2_state[RESIDUE +: RESIDUE_INDEX];
-  assign pseudo_step = STEP[STEP_BITS*(160*int'(e2_residue_next)+32*int'(e2_class)) +: STEP_USED];
+  assign pseudo_step = STEP_USED'(step_lookup[{e2_residue_next, e2_class, 5'd0}]);
 
   // A line end packet finds less than a group in the residue, see the residue pass
   // below, so it unpacks nothing. The step is selected on each copy of the residue, so
