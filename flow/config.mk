@@ -37,11 +37,11 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-# The engine's step tables are constant lookups of up to 4,608 bits, which Yosys reports as
-# memories before it maps them to logic. The stock guard stops at 4,096 bits.
+# The engine's step tables are constant arrays of 20,480 bits at 16 lanes, which Yosys reports
+# as memories before it maps them to logic. The stock guard stops at 4,096 bits.
 export SYNTH_MEMORY_MAX_BITS = 32768
 export SYNTH_BLACKBOXES = csirx_clock_gate
-export SYNTH_CANONICALIZE_TCL = flow/synth_clock_gate.tcl
+export SYNTH_CANONICALIZE_TCL = flow/synth_canonicalize.tcl
 
 # Floorplan
 # Eight port tiles of TILE_SITES sites across and CORE_ROWS rows of 0.27 um, in a 1.08 um margin.

@@ -42,7 +42,7 @@ ORFS_DRT = $(MAKE) $(ORFS_ARGS) DONT_USE_CELLS='$(FLOW_DONT_USE_CTS)' DESIGN_CON
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # The recipes in this file are not stage inputs: a change to them is rerun by hand.
 FLOW_COMMON = $(FLOW_CONFIG) flow/csirx_flow.sdc flow/csirx_func.sdc flow/csirx_shift.sdc flow/checks.tcl
-FLOW_SYNTH_INPUTS = design.json $(FLOW_RTL) $(FLOW_COMMON) flow/synth_clock_gate.tcl flow/cells_by_unit.py
+FLOW_SYNTH_INPUTS = design.json $(FLOW_RTL) $(FLOW_COMMON) flow/synth_canonicalize.tcl flow/cells_by_unit.py
 FLOW_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/pins.tcl flow/floorplan_post.tcl flow/macros.tcl \
 	flow/macro_check.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_post.tcl flow/reserved_tracks.tcl flow/scan_swap.tcl
 FLOW_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) flow/scan_stitch.tcl flow/place_repair.tcl flow/place_post.tcl flow/layout_image.tcl

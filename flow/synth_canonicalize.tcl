@@ -1,3 +1,5 @@
+# Synthesis front end: clock gates and constant tables
+
 # Clock gate wrapper mapped to the kit's integrated clock gate
 # The front end keeps csirx_clock_gate instances as black boxes (SYNTH_BLACKBOXES), and this body
 # fills them, so the wrapper's latch and AND never reach the netlist as separate cells. The test enable
@@ -13,3 +15,12 @@ close $out
 
 read_verilog -overwrite $gate_file
 hierarchy -check -top $::env(DESIGN_NAME)
+
+# Constant tables as logic
+# Synthesis turns the engine's step-table lookups into ROMs (memory_bmux2rom) and folds the
+# registers that address them into the read ports, which leaves 87 new registers after the
+# table that the RTL does not have and the register-by-register comparison with the RTL cannot
+# match. Mapped to plain multiplexers here, before that, the RTL's registers stay as they are.
+memory_collect
+memory_map
+bmuxmap
