@@ -24,3 +24,9 @@ hierarchy -check -top $::env(DESIGN_NAME)
 memory_collect
 memory_map
 bmuxmap
+
+# State registers kept as written
+# Yosys recodes a state register it recognises (the engine's two-bit seq_state came out one-hot,
+# four flops), and the register-by-register comparison with the RTL then matches neither it nor
+# the registers that read it (1,008 registers differed in a trial on the synthesized netlist).
+setattr -set fsm_encoding "\"none\"" w:*
