@@ -64,10 +64,12 @@ export PDN_TCL = flow/pdn.tcl
 export POST_PDN_TCL = flow/pdn_post.tcl
 
 # Placement
-# Setup repair works on the worst tenth of the violating endpoints. They all lie on a few
-# engine paths that wait for RTL changes (the placement runs list them).
+# Every repair works on all violating endpoints, to a setup margin that covers the gap between
+# the flow's parasitics and sign-off's extraction (after global routing the flow read -14.1 ps
+# where sign-off read -18.2 ps, run 15).
 export PLACE_DENSITY = 0.60
-export TNS_END_PERCENT = 10
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 10
 export POST_RESIZE_TCL = flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_post.tcl
 

@@ -160,7 +160,19 @@ proc csirx_scan::stitch {} {
     set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
     dict for {chain entry} $chains {
         lassign $entry clock items
-        set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+        # The head is fed through a buffer at the port, like every other input. The stock port
+        # buffering runs before the chains exist.
+        set in_port [$block findBTerm scan_in\[$chain\]]
+        set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+        [$in_buffer findITerm A] connect [$in_port getNet]
+        set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+        [$in_buffer findITerm Y] connect $previous
+        set port_box [$in_port getBBox]
+        set core [$block getCoreArea]
+        set port_x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - 1000)}]
+        set port_y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - 1000)}]
+        $in_buffer setLocation $port_x $port_y
+        $in_buffer setPlacementStatus PLACED
         set names {}
         foreach item $items {
             set inst [lindex $item 0]
