@@ -3,3 +3,7 @@ include flow/config_cts.mk
 
 # Final report: M8 and M9 carry only the power mesh, and the platform gives them no resistance.
 export PRE_FINAL_REPORT_TCL = flow/final_pre.tcl
+
+# Global routing capacity by layer, set here rather than in the floorplan so that the placer
+# keeps the platform's uniform figure.
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
