@@ -4,5 +4,6 @@
 # that a change in one reruns no stage before it.
 include flow/config.mk
 
+export PRE_GLOBAL_PLACE_TCL = flow/stations.tcl
 # Scan chains are stitched by location once global placement has placed the flops.
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
