@@ -49,8 +49,8 @@ proc csirx_stations::overlaps {intervals x_min x_max} {
     return 0
 }
 
-# Free slots on the rows that lie wholly inside a box: {x y orient}
-proc csirx_stations::slots {x_min y_min x_max y_max} {
+# Free slots on the rows that lie wholly inside a box, one in every spacing: {x y orient}
+proc csirx_stations::slots {x_min y_min x_max y_max {spacing 1}} {
     variable block
     variable blocked
     variable site_width
@@ -71,7 +71,7 @@ proc csirx_stations::slots {x_min y_min x_max y_max} {
                 incr x $site_width
             } else {
                 lappend found [list $x $y [$row getOrient]]
-                incr x $slot_width
+                incr x [expr {$spacing * $slot_width}]
             }
         }
     }
@@ -244,6 +244,8 @@ dict for {port channel} $channels {
 }
 
 # G4 merge stations, midway between the outer tiles of each half
+# The merge stations and E0 take every other slot, so that the gates and the engine logic
+# around them can stand among their registers rather than around a solid block.
 for {set half 0} {$half < 2} {incr half} {
     set x [expr {([dict get $tile_centres [expr {4 * $half}]] + [dict get $tile_centres [expr {4 * $half + 3}]]) / 2}]
     set items {}
@@ -251,7 +253,7 @@ for {set half 0} {$half < 2} {incr half} {
         lappend items [list $inst $x $band_y]
     }
     csirx_stations::place_station "half $half merge station" $items \
-        [csirx_stations::slots [expr {$x - $reach}] $fifo_top [expr {$x + $reach}] $context_bottom]
+        [csirx_stations::slots [expr {$x - $reach}] $fifo_top [expr {$x + $reach}] $context_bottom 2]
 }
 
 # E0 engine input on the centre line, data bits only
@@ -263,7 +265,8 @@ foreach inst [csirx_stations::flops {^u_engine/head\\?\[\d+\\?\]}] {
         lappend items [list $inst $x $band_y]
     }
 }
-csirx_stations::place_station "engine input" $items [csirx_stations::slots [expr {$x - $reach}] $fifo_top [expr {$x + $reach}] $context_bottom]
+csirx_stations::place_station "engine input" $items \
+    [csirx_stations::slots [expr {$x - $reach}] $fifo_top [expr {$x + $reach}] $context_bottom 2]
 
 # Output registers under their pins
 set items {}
