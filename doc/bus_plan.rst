@@ -1,114 +1,218 @@
 Bus plan
 ========
 
-Two kinds of wide bus cross the block: the eight 128-bit read buses, which bring beats from the
-port tiles on the south band to the one engine in the middle, with the credits that go the
-other way, and the 256-bit output bus, which leaves the packer for the pins on the north edge.
-This document gives their stations, the distance each station covers in one core cycle, the
-repeaters and the layers, and how they are held to the grant bound of 6 cycles and the engine
-bound of 9 cycles. ``scripts/bus_report.tcl`` (``make bus-report``) measures the same figures
-on the placed or routed database and compares them with the plan below.
+Two kinds of wide bus cross the block. The eight 128-bit read buses bring beats from the port
+tiles on the south band to the one engine input in the middle, and the credits go the other
+way. The 256-bit output bus leaves the packer for the pins on the north edge. Each bus is cut
+into one-cycle segments by the pipeline stations of the specification, so the RTL fixes the
+number of cycles and the layout decides where each station stands and how far each segment
+reaches. We place the station registers ourselves. ``flow/stations.tcl`` runs before global
+placement, finds the tile channels, macros and pins on the floorplan, and fixes every station
+register at the place this plan gives it. ``make bus-report`` compares the block with the
+figures below.
 
-Coordinates are in the core of 273.46 x 136.62 um, from its lower left corner; port tile n is
-x = 34.18 n to 34.18 (n + 1) um (the floorplan document gives the regions).
+Cycle budget
+------------
 
-Stations
---------
+The two bounds of the requirements are met with one cycle to spare each, with no contention
+and ``m_axis_tready`` high.
 
-A station is a register stage on the bus. Each is one core cycle, and the stations are the
-pipeline stages of the specification, so the number of cycles is fixed by the RTL and the
-layout decides only whether each stage's wire fits in its cycle.
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Stations
+     - Cycles
+     - Bound
+   * - grant to first beat at the engine
+     - G0 grant register, G1 tile read address, G2 macro read, G3 tile station, G4 merge
+       station, E0 engine input
+     - 5
+     - 6
+   * - engine input to output port
+     - E0 to E6 in the engine, E7 output entry, E8 output port register
+     - 8
+     - 9
+
+The spare cycle of the grant path would buy one more station if a read segment could not be
+placed within a cycle. With the places below the longest read segment is about 100 um, which
+a core cycle covers easily (with the platform's extraction figures a 100 um M4 run is 2 kOhm
+and 19 fF, about 20 ps of wire delay), so the spare cycle stays unused. The bench measures
+``FIGURE grant_latency_cycles`` 5 and ``FIGURE engine_latency_cycles`` 9, the latter counting
+the cycle in which the word is presented.
+
+Station places
+--------------
+
+Every place is derived from the floorplan (the port tiles, context macros and pins of
+Floorplan, power grid and clocking), so it follows the outline. P is the tile pitch, one eighth of the core width, and
+the middle band is the strip between the top of the FIFO macros and the bottom of the context
+macros. Figures are in the core, from its lower left corner, for the outline of 631 sites a
+tile by 505 rows (core 272.592 x 136.35 um, P = 34.074 um), with the macros at the heights
+that the floorplan gives them (FIFO macros 10.26 to 38.26 um, context macros 51.3 to 84.9 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Station
+     - Registers
+     - Place
+     - Figures
+   * - G3 tile station, port n
+     - ``g_port[n].u_port_fifo/rd_data``, ``rd_tag``, ``rd_valid``, ``rd_first``,
+       ``port_avail``
+     - in the channel between the tile's two FIFO macros, each data register in the free
+       slot nearest its ``rdata_out`` pin and the others at the channel's centre at the top
+       of the pin column
+     - channel x = nP + 9.45 to (n + 1)P - 9.45, pins 10.37 to 16.42 um high
+   * - G4 merge station, half h
+     - ``u_read_merge/g_half[h].station_*`` (139)
+     - within 10 um of the point midway between the channel centres of tiles 4h and 4h + 3,
+       at the middle of the middle band
+     - (68.15, 44.78) and (204.44, 44.78)
+   * - E0 engine input
+     - ``u_engine/head[127:0]``
+     - within 10 um of the core's centre line at the middle of the middle band
+     - (136.30, 44.78)
+   * - E8 output port register
+     - ``u_engine/u_out_stage/m_axis_*`` (323)
+     - in the top 16 rows, each in the free slot nearest its pins
+     - within 5 um of its pin
+   * - arbiter
+     - ``u_arbiter`` registers
+     - not fixed, but within one tile pitch of the centre line and below the context macros
+     - x 102.2 to 170.4 um, below 51.3 um
+   * - E7 output entries
+     - ``u_engine/u_out_stage/entry``
+     - not fixed, but in the north band above the context macros
+     - above 84.9 um
+
+The reasons, station by station:
+
+- The FIFO macros' pins all face the tile's own channel, and ``rdata_out`` takes the lowest
+  6 um of the pin column. A tile station beside those pins keeps the macro's output wire to a
+  few micrometres.
+- Each merge station takes four tiles, and the farther of tile 4h and tile 4h + 3 sets its
+  longest run. The point midway between their channel centres makes both equal, at 1.5 P.
+- E0 takes both merge stations, which stand 4 P apart, so the centre line makes both of its
+  runs 2 P. The context macros of group A, which the stages behind E0 read first, stand just
+  above it.
+- Both stations sit at the same height in the middle band, so the vertical part of the read
+  path is spent once, between the tile stations and the merge stations.
+- The arbiter takes credits from all eight tiles and grants to all of them, so it belongs
+  on the centre line near the tiles. The centre line itself is taken by the two central FIFO
+  macros, which stand back to back there, and the band above them by E0, so we leave the
+  arbiter to the placer and hold it to one tile pitch either side.
+- The output port register drives a pin with an output delay of 445 ps, so it stands at its
+  pin, and the engine's last stages follow it into the north band.
+
+Each fixed register takes a slot as wide as the widest scan flop (``SDFHx4``, 1.674 um), so a
+later resize never overlaps a neighbour. The merge stations and E0 take every other slot of a
+row, so the gates around them (the OR of the merge, E0's select, the engine's first stage) can
+stand among their registers. A station of 139 registers then spreads over a diamond of about
+8 um around its point, which the radius of 10 um covers.
+
+Longest runs
+------------
+
+A run is the Manhattan distance from a sending register or pin to the receiving register of
+the same bit.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
-     - From
-     - To
-     - Planned place of the receiving station
-     - Longest planned run
-   * - read: macro to tile station (G2 to G3)
-     - ``rdata_out`` of the tile's two ``fakeregfile_64x64`` (M4 pins facing the channel)
-     - ``g_port[n].u_port_fifo/rd_data``
-     - the tile's channel between its two macros, y 10 to 38 um
-     - 50 um: the channel's width (17.5 um) plus the macro's height (28 um), since the pins
-       run along the macro's side and the 128 station flops fill the channel
-   * - read: tile station to merge station (G3 to G4)
-     - ``rd_data`` of tiles 0 to 3 (west) or 4 to 7 (east)
-     - ``u_read_merge/g_half[h].station_data``
-     - above the port tiles, near the middle of its half (x about 68 or 205 um)
-     - 90 um
-   * - read: merge station to engine input (G4 to E0)
-     - ``g_half[h].station_data``
-     - ``u_engine/head``, the engine input register
-     - the engine, near the core's centre line (x about 137 um)
-     - 100 um
-   * - credits: tile to arbiter
-     - ``g_port[n].u_port_fifo/port_avail`` (registered in the tile)
-     - the arbiter's credit registers ``u_arbiter``
-     - beside the read merge, near the centre line
-     - 160 um
-   * - output: packer to output entries
-     - ``u_engine/u_out_pack/e6_word``
-     - ``u_engine/u_out_stage/entry``
-     - the north band, spread under the lanes' pins
-     - 140 um
-   * - output: output entries to output register
-     - ``u_engine/u_out_stage/entry``
-     - ``u_engine/u_out_stage/m_axis_tdata``
-     - under the lane's pins on the north edge
-     - 140 um
-   * - output: output register to pin
-     - ``m_axis_tdata``
-     - the ``m_axis_tdata`` pins (north edge, M5)
-     - —
-     - 30 um
+     - Derivation
+     - Planned run (um)
+   * - G2 macro to G3 tile station
+     - 1.08 um halo plus up to three slots across (three pins to a row), plus part of a row
+     - 10
+   * - G3 tile station to G4 merge station
+     - 1.5 P plus the channel's half width less halo and slot (57.9 um across), from the
+       lowest pin row to the band's middle (34.4 um up), plus the station's spread (8 um),
+       about 100 um
+     - 105
+   * - G4 merge station to E0
+     - 2 P plus both stations' spread, about 84 um
+     - 90
+   * - credits, ``port_avail`` to the arbiter's registers
+     - from the channel centre of tile 0 or 7 to an arbiter register one pitch beyond the
+       centre line (4.5 P, 153.3 um), and from the top of the pin column up to the context
+       macros (34.9 um), about 188 um
+     - 190
+   * - E6 packer to E7 output entries
+     - the north band's height (51.5 um) plus one tile pitch (34 um) between a packer lane
+       and its pins
+     - 90
+   * - E7 output entries to E8 output port register
+     - as above
+     - 90
+   * - E8 output port register to pin
+     - the slot nearest the pin, in a row of 1.674 um slots for pins 0.672 um apart
+     - 5
 
-The grant path is G0 (grant register) to E0 in 5 cycles against the bound of 6: one cycle to
-the tile's read address (G1), the macro read (G2), the tile station (G3), the merge station
-(G4) and the engine input (E0). The sixth cycle is the reserve for one more station, which the
-layout would need only if a G3 to G4 or G4 to E0 run missed its cycle. The engine path is E0
-to the output register in 8 cycles against the bound of 9, with the output register at the
-north edge; its reserve is also one station. Both figures are measured by the bench
-(``FIGURE grant_latency_cycles`` 5 and ``FIGURE engine_latency_cycles`` 9, the latter
-counting the cycle in which the word is presented).
-
-Reach of one cycle
-------------------
-
-At the slow corner a core cycle of 889 ps leaves about 650 ps for logic and wire after the
-flop's clock-to-output (about 60 ps), setup (about 25 ps), the setup uncertainty of 26.7 ps,
-the 5% derate and the clock skew. The read segments carry little logic (the AND-OR of four
-buses at G4), so most of that time is wire. With the platform's M5 figures (19 ohm and
-0.17 fF per um) the wire's own RC delay over 100 um is under 20 ps; what costs time is the
-slew of a long net driven by a small flop, so the plan relies on repeaters rather than on
-extra stations.
+The tile station is held to its channel, the merge stations and E0 to their radius, the
+output entries to the north band, and the arbiter to its strip about the centre line.
 
 Repeaters and layers
 --------------------
 
-- Runs north and south (the read buses from the tiles, the credits back, the output bus up
-  to the north band) are on M5, and on M7 where M5 is full. M7 has only the two free tracks
-  of each triple, since the chip reserves every third track.
-- Runs east and west (from a tile to its half's merge station, from the merge stations to the
-  engine, along the north band to a lane's pins) are on M4 and M6.
-- M2 and M3 take the local connections, M8 and M9 carry only power.
-- A flop drives up to about 40 um of bus wire; beyond that the flow's repair inserts a buffer
-  about every 40 to 60 um, which keeps the slew inside the kit's limits. The plan counts no
-  repeater on G2 to G3, at most two on the longer segments, and none between the output
-  register and its pin.
+A path from a sending register to a receiving register passes the station's own gates (the
+tile's capture AND, the merge station's OR of four tiles, E0's select against its skid entry)
+and any repeater that the repair after global placement adds for slew, capacitance or fanout.
+Global placement also buffers every port, so each output pin has one buffer of its own. We
+count buffers, hold cells and pairs of inverters on each bit's path as repeaters (a single
+inverter restores the polarity of a scan flop's QN and is logic), and measure the stretch,
+the longest wire between two successive drivers. A gate between two stations may stand off
+the straight line between them, so a stretch can exceed the run. It is held to 100 um, the
+reach that the cycle covers without a repeater.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Repeaters on a path
+     - Longest stretch (um)
+     - Layers
+   * - G2 to G3
+     - none
+     - 10
+     - M2 to M4, local
+   * - G3 to G4
+     - at most 2
+     - 100
+     - M4 and M6 east and west, M5 and M7 north, with at least half of the routed length on
+       M4 to M7
+   * - G4 to E0
+     - at most 2
+     - 100
+     - M4 and M6 east and west, with at least half of the routed length on M4 to M7
+   * - E6 to E7, E7 to E8
+     - at most 2
+     - 90
+     - M3 and M5 north, M2 and M4 for the short jogs
+   * - E8 to pin
+     - the port buffer
+     - 5
+     - M2 to M5 (the pins are M5)
+
+Runs of 100 um need no repeater at this clock, so the plan adds none of its own. M2 and M3
+take the connections inside a station. M8 and M9 carry only power, and M7 has only the two
+free tracks of each triple. Every bus wire must lie on
+M2 to M7. The two long read segments must carry at least half of their routed length on M4 to
+M7, and the other segments' shares are reported.
 
 What is compared
 ----------------
 
-For each segment the report gives the number of receiving registers (every station must be
-present with all its bits), the Manhattan distance from each sending register or pin to its
-receiving register of the same bit (largest and mean), the repeaters on the way (buffers and
-inverter pairs, counted from the sending register along the net's buffer chain), and, on a
-routed database, the routed length of those nets by layer. A segment whose largest distance
-exceeds its planned run, or a station with a missing bit, fails the comparison. The layer
-shares and repeater counts are reported against the plan and not judged, since the router
-chooses them; the run records say what they showed.
+``scripts/bus_report.tcl`` reads the placed or routed database and reports each read bus
+(port 0 to 7) segment by segment, then the credits of each port and the output bus. For every
+receiving register it checks the place above, finds each sending register by tracing back
+from the D pin through at most eight cells, and measures the run, the repeaters and the
+stretch along that path. On a routed database it adds up the routed length of the path's nets
+by layer. A segment fails when a register or a bit is missing, a register stands away from its
+place, or a run, repeater count, stretch or layer share is over the plan. A database without
+routing fails as well, unless ``BUS_PLACED=1`` asks for the figures of placement alone.
 
-This is a first comparison: it reads distances and routed lengths, not timing. The timing of
-each segment is judged by the sign-off run's slack check on extracted parasitics.
+The comparison reads places and wires, not timing. The timing of each segment is judged by
+the sign-off run's slack check on extracted parasitics.
