@@ -20,6 +20,30 @@ proc csirx_hang {inst pin net_name} {
         }
     }
     set leaf [[$best findITerm CLK] getNet]
+
+    # A register file gets a leaf buffer of its own beside its pin, a copy of the leaf buffer
+    # that drives that flop, so that it is clocked with the flop without a long leaf wire.
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {[string match fakeregfile_* [[$inst getMaster] getName]] && $driver ne ""
+            && [string match BUF* [[$driver getMaster] getName]]} {
+        set parent [[$driver findITerm A] getNet]
+        regsub -all {[^A-Za-z0-9]+} "[$inst getName]_$pin" _ tag
+        set buffer [odb::dbInst_create [ord::get_db_block] [$driver getMaster] clkbuf_$tag]
+        set net [odb::dbNet_create [ord::get_db_block] clknet_$tag]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        [$inst findITerm $pin] connect $net
+        $buffer setLocation $px $py
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 953 "[$inst getName]/$pin on its own copy of [$driver getName], beside [$best getName]"
+        return
+    }
     [$inst findITerm $pin] connect $leaf
     utl::info FLW 953 "[$inst getName]/$pin on [$leaf getName], [format %.1f [expr {$best_distance / 1000.0}]] um from [$best getName]"
 }
