@@ -70,8 +70,10 @@ the tile's read address (G1), the macro read (G2), the tile station (G3), the me
 layout would need only if a G3 to G4 or G4 to E0 run missed its cycle. The engine path is E0
 to the output register in 8 cycles against the bound of 9, with the output register at the
 north edge; its reserve is also one station. Both figures are measured by the bench
-(``FIGURE grant_latency_cycles`` 5 and ``FIGURE engine_latency_cycles`` 9, the latter
-counting the cycle in which the word is presented).
+(``FIGURE grant_latency_cycles`` 5 and ``FIGURE engine_latency_cycles`` 8, the latter counted
+to the start of the cycle in which the word is taken). The read gap that a tile leaves after a
+packet's last beat delays the next grant rather than the next burst, so it uses no part of the
+grant path's reserve.
 
 Reach of one cycle
 ------------------

@@ -492,9 +492,19 @@ not been granted and ``m_axis_tready`` is high. ``PERF_BEATS`` counts beats acce
 engine input in those cycles. Both are 32-bit and wrap. The engine rate in Gbps is
 144 x ``PERF_BEATS`` / ``PERF_CYCLES``.
 
-``PERF_LATENCY`` holds two maxima, taken over events in which the engine hold was not
-asserted during the previous 16 cycles. The grant latency is the number of core cycles
-from a grant being registered to the burst's first beat being registered at the engine
-input. The engine latency is the number of cycles from a beat being registered at the
-engine input to the output word that it completes first being presented on
-``m_axis_tvalid`` with ``m_axis_tready`` high.
+``PERF_LATENCY`` holds the worst grant latency and the worst engine latency since it was
+last cleared. Both count core clock edges, from the edge that registers the event's start to
+the edge that ends it:
+
+- The grant latency runs from the edge that registers a grant to the edge that registers
+  the burst's first beat at the engine input.
+- The engine latency runs from the edge that registers a beat at the engine input to the
+  start of the cycle in which the output word that the beat completes first is taken
+  (``m_axis_tvalid`` and ``m_axis_tready`` high).
+
+An event is left out when ``m_axis_tready`` was low in any of the 16 cycles before the cycle
+in which the event ends, which is the cycle whose closing edge registers the first beat, or
+the cycle in which the word is taken. Holds that the engine raises itself leave no event out.
+With ``m_axis_tready`` held high every grant latency is at most 6 and every engine latency at
+most 9. The design gives 5 and 8, and one cycle more behind a header that is replayed after
+an ECC correction.

@@ -109,6 +109,13 @@ The read pipeline is G0 grant register, G1 tile read address and read enable, G2
 G3 tile read station, G4 merge station, E0 engine input register. With no hold a grant
 registered in cycle t puts the burst's first beat into E0 at t+5.
 
+G1 leaves one read slot empty after the last beat of every packet that spans more than one
+beat (a gap beat, with ``eop`` set and ``sop`` clear in the tile's tag flops). This read gap
+reaches E1 in the cycle in which the merge stage may need a second slot for a line end (see
+Engine pipeline). Inside a burst the tile pauses for one cycle and the rest of the burst
+follows. When a burst's last beat is a gap beat, the arbiter makes its next grant one cycle
+later, so every burst still reaches E0 at t+5.
+
 .. list-table::
    :header-rows: 1
 
@@ -130,12 +137,26 @@ registered in cycle t puts the burst's first beat into E0 at t+5.
    * - ``in_valid``, ``in_data``, ``in_tag``, ``in_port[2:0]``, ``in_first``
      - read_merge, engine
      - OR of the two G4 merge stations, registered at E0 inside the engine
+   * - ``pause[n]``
+     - port_fifo, arbiter
+     - registered; tile n issued a gap beat at the last edge and has beats of the burst left
+   * - ``head_gap[n]``
+     - port_fifo, arbiter
+     - registered; the next beat that tile n will read is a gap beat
+   * - ``tail_gap[n]``
+     - port_fifo, arbiter
+     - tile n reads the last beat of its burst at the next edge, and it is a gap beat
    * - ``hold``
      - engine, arbiter, port_fifo, read_merge
      - registered; while high nothing from G0 to G4 changes and every ``ren_in`` is low
 
 The arbiter grants back to back: after a grant of L beats in cycle t the next grant is in
-cycle t+L, so the read bus carries a beat every cycle while ports hold credits.
+cycle t+L, plus one cycle for each read gap of the burst, so the read bus carries a beat in
+every cycle but the gaps while ports hold credits. The burst does not count down while its
+tile pauses. The grant that would follow a burst whose last beat is a gap beat waits one
+cycle, which the arbiter sees from ``tail_gap`` one cycle ahead, or, for a one-beat burst,
+from the granted tile's ``head_gap`` in the grant's own cycle. Every tag that these flags read
+belongs to a beat already counted in ``port_avail``, so it is stable.
 
 Engine interfaces (core clock)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,12 +231,19 @@ packet type are kept per port in flops, because a port has one open packet at a 
 16 lanes the unpacker stalls through residue passes behind the same two-entry input buffer,
 with no burst-deep buffer.
 
-A line's last beat takes a second slot only when it makes two output words, as the plan's
-rule for output slots says, or when it leaves whole pixel groups in the residue to unpack. The merge state carries
-each context's partial-word count for that decision. An earlier version gave every line end a
-slot of its own, and when line ends of different contexts came close together, beats waited in
-the input buffer and the engine latency reached 11 cycles.
-
+A line's last beat takes a second slot when it makes two output words, as the plan's rule
+for output slots says. The merge state carries each context's partial-word count for that
+decision, so it is made only at E1. The slot is therefore prepared at G1: the read gap behind
+a multi-beat packet's last beat arrives at E1 just as the merge stage takes the second slot,
+and no later beat waits in the input buffer. A gap that the line end does not need is lost.
+At 16 lanes a one-beat packet never makes two words and never leaves whole pixel groups in
+the residue, so short packets get no gap. The cost is one cycle per long packet, under 2% at
+lines of 1 KB (the bench's ``workload`` rate fell from 142.6 to 141.0 Gbps), and the grant
+latency stays 5. An earlier version held the engine input for
+the second slot instead. When line ends came close together, such as two bursts that each
+ended a line with two words or a line end followed by a frame end, later beats waited in the
+input buffer and behind its hold, and the engine latency reached 10 cycles. A version before
+that gave every line end a slot of its own and reached 11.
 
 Resets
 ------

@@ -95,6 +95,7 @@ module csirx #(
 
   assign scan_out = '0;
 
+
   // Core and register resets
   logic core_rst_n_sync;
   logic reg_rst_n_sync;
@@ -222,6 +223,9 @@ module csirx #(
   logic             grant_valid;
   logic [2:0]       grant_port;
   logic [3:0]       grant_len;
+  logic [7:0]       pause;
+  logic [7:0]       head_gap;
+  logic [7:0]       tail_gap;
 
   for (genvar n = 0; n < 8; n++) begin : g_port
     logic         align_valid;
@@ -283,6 +287,9 @@ module csirx #(
       .grant_valid     (grant_valid),
       .grant_port      (grant_port),
       .grant_len       (grant_len),
+      .pause           (pause[n]),
+      .head_gap        (head_gap[n]),
+      .tail_gap        (tail_gap[n]),
       .port_avail      (port_avail[7*n +: 7]),
       .port_ready      (port_ready[n]),
       .port_reset      (port_reset[n]),
@@ -305,6 +312,9 @@ module csirx #(
     .clk          (clk_core),
     .rst          (rst),
     .hold         (hold),
+    .pause        (pause),
+    .head_gap     (head_gap),
+    .tail_gap     (tail_gap),
     .port_avail   (port_avail),
     .port_ready   (port_ready),
     .grant_valid  (grant_valid),

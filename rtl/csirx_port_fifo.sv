@@ -1,10 +1,12 @@
 // Dual-clock beat FIFO of one sensor port, 64 beats.
 // The byte side writes beats and their tags and handles overflow, and its write pointer
 // reaches the core in Gray code. The core side turns granted bursts into read addresses
-// (G1), reads the macros (G2) and registers the beat in the tile read station (G3). The
-// read pointer sent back counts only beats captured at G3, so a held read never frees an
-// entry early. The core side keeps the port in reset until reset-done arrives from the
-// byte side, which only rises after byte-clock edges have cleared the write pointer.
+// (G1), reads the macros (G2) and registers the beat in the tile read station (G3). G1
+// leaves its next slot empty after the last beat of a packet longer than one beat, for the
+// engine's line end slot. The read pointer sent back counts only beats captured at G3, so
+// a held read never frees an entry early. The core side keeps the port in reset until
+// reset-done arrives from the byte side, which only rises after byte-clock edges have
+// cleared the write pointer.
 module csirx_port_fifo #(
   parameter logic [2:0] PORT = 3'd0
 ) (
@@ -28,6 +30,9 @@ module csirx_port_fifo #(
   input  logic         grant_valid,
   input  logic [2:0]   grant_port,
   input  logic [3:0]   grant_len,
+  output logic         pause,
+  output logic         head_gap,
+  output logic         tail_gap,
   output logic [6:0]   port_avail,
   output logic         port_ready,
   output logic         port_reset,
@@ -246,7 +251,12 @@ module csirx_port_fifo #(
   logic       stale_grant;
   logic [6:0] reserved;
   logic [6:0] read_issue;
-  logic [2:0] g1_left;
+  logic [3:0] pending;
+  logic [3:0] pending_next;
+  logic       first_due;
+  logic       issue;
+  logic [6:0] issue_next;
+  logic [1:0] next_marks;
   logic       g1_first;
   logic       g2_valid;
   logic [5:0] g2_addr;
@@ -255,6 +265,15 @@ module csirx_port_fifo #(
 
   assign take = grant_valid & (grant_port == PORT) & ~stale_grant;
 
+  // After the last beat of a packet longer than one beat (a gap beat) the next read slot
+  // stays empty. The tile pauses itself inside a burst, and for a burst's last beat the
+  // arbiter waits a cycle before its next grant, told ahead by head_gap and tail_gap.
+  assign issue = ~pause & (take | (pending != 4'd0));
+  assign pending_next = (take ? grant_len : pending) - {3'd0, issue};
+  assign issue_next = read_issue + {6'd0, issue};
+  assign next_marks = tag_mem[issue_next[5:0]][6:5];
+  assign tail_gap = (pending == 4'd1) & ~pause & head_gap;
+
   // G1 read address. A grant that was already in G0 while the port was in reset is
   // never taken, because the arbiter can hold it there through a long hold.
   always_ff @(posedge read_clk) begin
@@ -262,31 +281,29 @@ module csirx_port_fifo #(
       stale_grant <= grant_valid & (grant_port == PORT);
       reserved <= '0;
       read_issue <= '0;
+      pending <= '0;
+      first_due <= 1'b0;
       g1_ren <= 1'b0;
       g1_first <= 1'b0;
-      g1_left <= '0;
+      pause <= 1'b0;
+      head_gap <= 1'b0;
     end else begin
       stale_grant <= 1'b0;
       if (take) begin
         reserved <= reserved + {3'b000, grant_len};
-        read_issue <= read_issue + 7'd1;
-        g1_ren <= 1'b1;
-        g1_first <= 1'b1;
-        g1_left <= grant_len[2:0] - 3'd1;
-      end else if (g1_left != 3'd0) begin
-        read_issue <= read_issue + 7'd1;
-        g1_ren <= 1'b1;
-        g1_first <= 1'b0;
-        g1_left <= g1_left - 3'd1;
-      end else begin
-        g1_ren <= 1'b0;
-        g1_first <= 1'b0;
       end
+      read_issue <= issue_next;
+      pending <= pending_next;
+      first_due <= (take | first_due) & ~issue;
+      g1_ren <= issue;
+      g1_first <= issue & (take | first_due);
+      pause <= issue & head_gap & (pending_next != 4'd0);
+      head_gap <= next_marks[0] & ~next_marks[1];
     end
   end
 
   always_ff @(posedge read_clk) begin
-    if (take | (g1_left != 3'd0)) begin
+    if (issue) begin
       g1_addr <= read_issue[5:0];
     end
   end

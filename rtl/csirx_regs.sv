@@ -725,25 +725,27 @@ module csirx_regs #(
     end
   end
 
-  // Cycles since the hold was last asserted, up to 16
-  logic [4:0] hold_free;
+  // Cycles with m_axis_tready high, up to 16. A sample taken in cycle c passes when
+  // m_axis_tready was high in cycles c-17 to c-2, which are the 16 cycles before the
+  // cycle in which a grant event or an engine event ends.
+  logic [4:0] ready_run;
   logic       quiet;
 
   always_ff @(posedge clk) begin
-    if (rst || hold) begin
-      hold_free <= '0;
-    end else if (hold_free != 5'd16) begin
-      hold_free <= hold_free + 5'd1;
+    if (rst || !tready_q) begin
+      ready_run <= '0;
+    end else if (ready_run != 5'd16) begin
+      ready_run <= ready_run + 5'd1;
     end
   end
 
-  assign quiet = hold_free == 5'd16;
+  assign quiet = ready_run == 5'd16;
 
-  // Grant timestamps. The stamp counts cycles without hold, which equals core cycles for
-  // every sample that passes the quiet rule. A grant that finds its port in reset is never
-  // read, so it is not queued, and a port entering reset may lose bursts already granted;
-  // the queue is then marked out of step and emptied once no grant has been taken for 16
-  // cycles without hold, when every burst granted before has reached E0.
+  // Grant timestamps in core cycles, as the engine counts its latency. A grant that finds
+  // its port in reset is never read, so it is not queued, and a port entering reset may
+  // lose bursts already granted; the queue is then marked out of step and emptied once no
+  // grant has been taken for 16 cycles without hold, when every burst granted before has
+  // reached E0.
   logic [7:0]      stamp;
   logic [7:0][7:0] stamp_queue;
   logic [2:0]      queue_head;
@@ -766,7 +768,7 @@ module csirx_regs #(
   always_ff @(posedge clk) begin
     if (rst) begin
       stamp <= '0;
-    end else if (!hold) begin
+    end else begin
       stamp <= stamp + 8'd1;
     end
   end
