@@ -3,7 +3,7 @@ SHELL := /bin/bash
 SIGNOFF_CFG := signoff/csirx.toml
 NUM_CORES ?= 8
 
-.PHONY: all ci lock bench mutants xcheck early check-floorplan clean signoff scan-flush \
+.PHONY: all ci lock bench mutants xcheck check-lanes early check-floorplan clean signoff scan-flush \
 	scan-flush-broken check-routed check-routed-broken bus-report
 all: final
 
@@ -23,6 +23,10 @@ mutants:
 # four-state run: no control output unknown after reset
 xcheck:
 	bash scripts/xcheck.sh
+
+# the top refuses 12 pixel lanes at elaboration and accepts 16
+check-lanes:
+	bash scripts/check_lanes.sh
 
 # constraints and taps on the placed database
 early: $(FLOW_PLACED)

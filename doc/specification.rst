@@ -227,9 +227,9 @@ Stages are counted from the cycle in which a beat is registered at E0, with
 
 This differs from the plan in three ways. The context read is issued at E0 rather than
 prefetched during G1 to G4, so the grant is not used by the engine. CRC, word count and
-packet type are kept per port in flops, because a port has one open packet at a time. Below
-16 lanes the unpacker stalls through residue passes behind the same two-entry input buffer,
-with no burst-deep buffer.
+packet type are kept per port in flops, because a port has one open packet at a time. There
+is no burst-deep buffer at the engine input, so only 16 pixel lanes are built (see Pixel
+lanes).
 
 A line's last beat takes a second slot when it makes two output words, as the plan's rule
 for output slots says. The merge state carries each context's partial-word count for that
@@ -244,6 +244,18 @@ the second slot instead. When line ends came close together, such as two bursts 
 ended a line with two words or a line end followed by a frame end, later beats waited in the
 input buffer and behind its hold, and the engine latency reached 10 cycles. A version before
 that gave every line end a slot of its own and reached 11.
+
+Pixel lanes
+-----------
+
+The design is built with ``PIXEL_LANES`` = 16, and the top level refuses any other value at
+elaboration. Below 16 lanes the 8-bit types and RAW10 bring more components per beat than the
+lanes carry, so the unpacker needs residue passes. Without the plan's burst-deep buffer at the
+engine input those passes fill the two-entry input buffer and raise the hold while another
+port's grant is in flight, and that port's first beat then reaches E0 later than 6 cycles
+after its grant. The engine's residue step tables also double below 16 lanes, and synthesis at
+12 lanes did not finish within the flow's memory. ``make check-lanes`` elaborates the top at
+12 and at 16 lanes, and passes only if 12 is refused and 16 accepted.
 
 Resets
 ------

@@ -95,6 +95,11 @@ module csirx #(
 
   assign scan_out = '0;
 
+  // Only 16 pixel lanes are built. Below 16 the engine takes residue passes that raise the
+  // hold, and without a burst-deep buffer at its input they break the grant bound.
+  if (PIXEL_LANES != 16) begin : g_lanes_refused
+    $fatal(1, "csirx: PIXEL_LANES is %0d, and 16 is the only value built", PIXEL_LANES);
+  end
 
   // Core and register resets
   logic core_rst_n_sync;

@@ -28,6 +28,7 @@ step() {
 function_pid=$!
 
 step xcheck make -s xcheck
+step lanes make -s check-lanes
 step place make -s place NUM_CORES=8
 step early make -s early
 step floorplan make -s check-floorplan
