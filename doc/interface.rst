@@ -506,5 +506,5 @@ An event is left out when ``m_axis_tready`` was low in any of the 16 cycles befo
 in which the event ends, which is the cycle whose closing edge registers the first beat, or
 the cycle in which the word is taken. Holds that the engine raises itself leave no event out.
 With ``m_axis_tready`` held high every grant latency is at most 6 and every engine latency at
-most 9. The design gives 5 and 8, and one cycle more behind a header that is replayed after
-an ECC correction.
+most 9. The design gives 5 and 8, and one cycle more behind a header that is replayed because
+its ECC correction changed a channel bit.

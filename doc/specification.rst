@@ -205,12 +205,13 @@ Stages are counted from the cycle in which a beat is registered at E0, with
      - Work ahead of the register
    * - E0
      - 0
-     - input register and one skid entry; ``hold`` is one flop, the output hold or both
-       entries full
+     - input register and one skid entry, beside the bytes left and long-packet flag of the
+       head beat's port; ``hold`` is one flop, the output hold or both entries full
    * - E1
      - 1
-     - header ECC, payload and CRC bytes left per port, group A read from the raw channel
-       bits; a header whose ECC corrected a bit is replayed once with the corrected fields
+     - header ECC, payload and CRC bytes left per port from the corrected type and word
+       count, group A read from the raw channel bits; a header whose correction changed a
+       channel bit is replayed once with the corrected channel
    * - E2
      - 2
      - context merge (frame, line, residue count), events
@@ -244,6 +245,18 @@ the second slot instead. When line ends came close together, such as two bursts 
 ended a line with two words or a line end followed by a frame end, later beats waited in the
 input buffer and behind its hold, and the engine latency reached 10 cycles. A version before
 that gave every line end a slot of its own and reached 11.
+
+The header decoder's corrected data type and word count feed the byte counts, the long-packet
+flag and the unpacking class of a header beat, while the context read is addressed by the
+raw channel bits (DI bits 7:6 and the VCX bits). A header is replayed only when its
+correction changed one of those four bits, so a corrected bit in the data type, the word count
+or the ECC byte costs no cycle.
+
+The bytes left of a port's open packet and its long-packet flag are kept per port, and the
+head beat's copy is registered a cycle ahead, with the value that the beat leaving the head
+writes at the same edge forwarded. The port select then stays off the byte count, which was
+the worst setup path at the slow corner (head port bit, a fan-out of 65 to the per-port
+registers, an 8:1 select and the byte count into ``e1_payload``).
 
 Pixel lanes
 -----------

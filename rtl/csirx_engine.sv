@@ -284,8 +284,9 @@ module csirx_engine #(
   logic [127:0] e1_data;
   logic [7:0]   e1_stamp;
 
-  // A corrected header runs through E1 once more with the corrected fields, so that its
-  // context read and byte counts use them. This costs one bubble per corrected header.
+  // A header whose correction changed its channel bits runs through E1 once more, so that
+  // its context is read again with the corrected channel. This costs one bubble. The
+  // other fields are taken corrected from the decoder, so other corrections cost none.
   logic e2_valid;
   logic e2_extra;
   logic replay;
@@ -296,7 +297,7 @@ module csirx_engine #(
   logic [2:0] term_port;
   logic [3:0] term_vc;
 
-  assign replay = e1_valid & ~e1_term & e1_sop & e1_corrected & ~e1_replayed;
+  assign replay = e1_valid & ~e1_term & e1_sop & e1_corrected & ~e1_replayed & (e1_header_vc != e1_vc);
   assign e1_keep = e1_valid & (e2_extra | replay);
   assign e1_free = ~e1_keep;
   assign term_inject = term_request & e1_free;
@@ -361,7 +362,12 @@ module csirx_engine #(
     end
   endfunction
 
-  // The buffer head
+  // Byte count and long-packet flag of the head beat's port, see below
+  logic [16:0] head_port_left;
+  logic        head_port_long;
+
+  // The buffer head. A header's type and word count come from the decoder, its channel
+  // from the raw bits.
   logic        head_sop;
   logic [3:0]  head_ctx_vc;
   logic        head_long;
@@ -373,10 +379,10 @@ module csirx_engine #(
 
   assign head_sop = head_tag[6];
   assign head_ctx_vc = head_sop ? {head_data[31:30], head_data[7:6]} : port_vc[head_port];
-  assign head_long = head_sop ? (head_data[5:0] >= 6'h10) : port_long[head_port];
-  assign head_left = head_sop ? {1'b0, head_data[23:8]} : port_left[head_port];
+  assign head_long = head_sop ? (head_type >= 6'h10) : head_port_long;
+  assign head_left = head_sop ? {1'b0, head_count} : head_port_left;
   assign head_counts = count_bytes(head_sop, head_tag[5], head_tag[4], head_tag[3:0], head_long, head_left);
-  assign head_class = head_sop ? class_of(head_data[5:0]) : port_class[head_port];
+  assign head_class = head_sop ? class_of(head_type) : port_class[head_port];
   assign head_enabled = vc_enable[{head_port, head_ctx_vc}];
   assign head_sync = head_sop ? line_sync[{head_port, head_ctx_vc}] : port_sync[head_port];
 
@@ -415,6 +421,26 @@ module csirx_engine #(
   logic load_beat;
 
   assign load_beat = replay | (take_head & head_valid & ~port_flush[head_port]);
+
+  // The head beat's byte count and long-packet flag are registered a cycle ahead, so that
+  // the port select stays off the byte count. What the beat leaving the head writes at the
+  // same edge is forwarded.
+  logic [2:0] next_port;
+  logic       next_hit;
+
+  assign next_port = head_free ? (skid_valid ? skid[137:135] : in_port) : head_port;
+  assign next_hit = load_beat & (src_port == next_port);
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst || port_flush[next_port]) begin
+      head_port_long <= 1'b0;
+    end else if (next_hit) begin
+      head_port_long <= is_long & ~src_eop;
+    end else begin
+      head_port_long <= port_long[next_port];
+    end
+    head_port_left <= next_hit ? counts[29:13] : port_left[next_port];
+  end
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
