@@ -149,7 +149,8 @@
       "+test=errors",
       "+test=registers",
       "+test=lanes",
-      "+test=channels"
+      "+test=channels",
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",
