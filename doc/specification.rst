@@ -228,7 +228,11 @@ Stages are counted from the cycle in which a beat is registered at E0, with
 
 This differs from the plan in three ways. The context read is issued at E0 rather than
 prefetched during G1 to G4, so the grant is not used by the engine. CRC, word count and
-packet type are kept per port in flops, because a port has one open packet at a time. There
+packet type are kept per port in flops, because a port has one open packet at a time. A line
+under line sync spans packets of other channels, so what the line end needs is kept per
+context: the line's data type in group A (the merge state, taken from the line's first long
+packet), and its error flag in group B beside the partial word, set by every packet of the
+line that ends in error and read by the line end. There
 is no burst-deep buffer at the engine input, so only 16 pixel lanes are built (see Pixel
 lanes).
 
