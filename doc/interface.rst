@@ -507,4 +507,4 @@ in which the event ends, which is the cycle whose closing edge registers the fir
 the cycle in which the word is taken. Holds that the engine raises itself leave no event out.
 With ``m_axis_tready`` held high every grant latency is at most 6 and every engine latency at
 most 9. The design gives 5 and 8, and one cycle more behind a header that is replayed because
-its ECC correction changed a channel bit.
+its ECC correction changed a channel bit, or a long packet's data type or word count.

@@ -209,9 +209,9 @@ Stages are counted from the cycle in which a beat is registered at E0, with
        head beat's port; ``hold`` is one flop, the output hold or both entries full
    * - E1
      - 1
-     - header ECC, payload and CRC bytes left per port from the corrected type and word
-       count, group A read from the raw channel bits; a header whose correction changed a
-       channel bit is replayed once with the corrected channel
+     - header ECC, payload and CRC bytes left per port, group A read from the raw channel
+       bits; a header whose correction changed a channel bit, or a long packet's type or word
+       count, is replayed once with the corrected fields
    * - E2
      - 2
      - context merge (frame, line, residue count), events
@@ -250,11 +250,16 @@ ended a line with two words or a line end followed by a frame end, later beats w
 input buffer and behind its hold, and the engine latency reached 10 cycles. A version before
 that gave every line end a slot of its own and reached 11.
 
-The header decoder's corrected data type and word count feed the byte counts, the long-packet
-flag and the unpacking class of a header beat, while the context read is addressed by the
-raw channel bits (DI bits 7:6 and the VCX bits). A header is replayed only when its
-correction changed one of those four bits, so a corrected bit in the data type, the word count
-or the ECC byte costs no cycle.
+The context read and the byte counts of a header beat start from the raw header bits, and
+the corrected fields reach E1 from the decoder. A header is replayed only when its correction
+changed a bit that the raw start used: a channel bit (DI bits 7:6 and the VCX bits), or the
+data type or word count of a long packet. A frame or line boundary takes its corrected type
+and number at E1 and is never replayed for them, because its raw byte counts are not used
+(it is one beat and never active payload), so a corrected bit in its data type, word count or
+ECC byte costs no cycle. The corrected word count of a long packet cannot take the raw one's
+place in the same cycle: with the decoder in front of the byte count, the count into
+``e1_payload`` became the slowest path of the synthesized netlist, arriving at 811 ps against
+854 ps required at the slow corner before any wire is counted.
 
 The bytes left of a port's open packet and its long-packet flag are kept per port, and the
 head beat's copy is registered a cycle ahead, with the value that the beat leaving the head

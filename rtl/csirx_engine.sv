@@ -270,6 +270,7 @@ module csirx_engine #(
   logic [15:0]  e1_count;
   logic         e1_corrected;
   logic         e1_uncorrectable;
+  logic         e1_fields_fixed;
   logic         e1_replayed;
   logic         e1_enabled;
   logic         e1_sync;
@@ -284,9 +285,10 @@ module csirx_engine #(
   logic [127:0] e1_data;
   logic [7:0]   e1_stamp;
 
-  // A header whose correction changed its channel bits runs through E1 once more, so that
-  // its context is read again with the corrected channel. This costs one bubble. The
-  // other fields are taken corrected from the decoder, so other corrections cost none.
+  // A header runs through E1 once more, at the cost of one bubble, when its correction
+  // changed the channel bits that addressed the context read, or the type or word count of
+  // a long packet, from which its byte counts were taken. A frame or line boundary takes
+  // its corrected type and number from the decoder at E1 and is not replayed.
   logic e2_valid;
   logic e2_extra;
   logic replay;
@@ -297,7 +299,8 @@ module csirx_engine #(
   logic [2:0] term_port;
   logic [3:0] term_vc;
 
-  assign replay = e1_valid & ~e1_term & e1_sop & e1_corrected & ~e1_replayed & (e1_header_vc != e1_vc);
+  assign replay = e1_valid & ~e1_term & e1_sop & e1_corrected & ~e1_replayed
+                & ((e1_header_vc != e1_vc) | (e1_fields_fixed & (e1_type >= 6'h10)));
   assign e1_keep = e1_valid & (e2_extra | replay);
   assign e1_free = ~e1_keep;
   assign term_inject = term_request & e1_free;
@@ -366,8 +369,7 @@ module csirx_engine #(
   logic [16:0] head_port_left;
   logic        head_port_long;
 
-  // The buffer head. A header's type and word count come from the decoder, its channel
-  // from the raw bits.
+  // The buffer head
   logic        head_sop;
   logic [3:0]  head_ctx_vc;
   logic        head_long;
@@ -379,10 +381,10 @@ module csirx_engine #(
 
   assign head_sop = head_tag[6];
   assign head_ctx_vc = head_sop ? {head_data[31:30], head_data[7:6]} : port_vc[head_port];
-  assign head_long = head_sop ? (head_type >= 6'h10) : head_port_long;
-  assign head_left = head_sop ? {1'b0, head_count} : head_port_left;
+  assign head_long = head_sop ? (head_data[5:0] >= 6'h10) : head_port_long;
+  assign head_left = head_sop ? {1'b0, head_data[23:8]} : head_port_left;
   assign head_counts = count_bytes(head_sop, head_tag[5], head_tag[4], head_tag[3:0], head_long, head_left);
-  assign head_class = head_sop ? class_of(head_type) : port_class[head_port];
+  assign head_class = head_sop ? class_of(head_data[5:0]) : port_class[head_port];
   assign head_enabled = vc_enable[{head_port, head_ctx_vc}];
   assign head_sync = head_sop ? line_sync[{head_port, head_ctx_vc}] : port_sync[head_port];
 
@@ -487,6 +489,7 @@ module csirx_engine #(
       e1_count <= head_count;
       e1_corrected <= head_corrected;
       e1_uncorrectable <= head_uncorrectable;
+      e1_fields_fixed <= (head_type != head_data[5:0]) | (head_count != head_data[23:8]);
       e1_data <= head_tag[6] ? {32'd0, head_data[127:32]} : head_data;
       e1_stamp <= head_stamp;
     end
