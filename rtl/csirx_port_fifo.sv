@@ -256,7 +256,7 @@ module csirx_port_fifo #(
   logic       first_due;
   logic       issue;
   logic [6:0] issue_next;
-  logic [63:0] gap_beat;
+  logic [1:0] next_marks;
   logic       g1_first;
   logic       g2_valid;
   logic [5:0] g2_addr;
@@ -271,11 +271,7 @@ module csirx_port_fifo #(
   assign issue = ~pause & (take | (pending != 4'd0));
   assign pending_next = (take ? grant_len : pending) - {3'd0, issue};
   assign issue_next = read_issue + {6'd0, issue};
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      gap_beat[i] = tag_mem[i][5] & ~tag_mem[i][6];
-    end
-  end
+  assign next_marks = tag_mem[issue_next[5:0]][6:5];
   assign tail_gap = (pending == 4'd1) & ~pause & head_gap;
 
   // G1 read address. A grant that was already in G0 while the port was in reset is
@@ -302,7 +298,7 @@ module csirx_port_fifo #(
       g1_ren <= issue;
       g1_first <= issue & (take | first_due);
       pause <= issue & head_gap & (pending_next != 4'd0);
-      head_gap <= gap_beat[issue_next[5:0]];
+      head_gap <= next_marks[0] & ~next_marks[1];
     end
   end
 
