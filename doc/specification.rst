@@ -155,8 +155,9 @@ cycle t+L, plus one cycle for each read gap of the burst, so the read bus carrie
 every cycle but the gaps while ports hold credits. The burst does not count down while its
 tile pauses. The grant that would follow a burst whose last beat is a gap beat waits one
 cycle, which the arbiter sees from ``tail_gap`` one cycle ahead, or, for a one-beat burst,
-from the granted tile's ``head_gap`` in the grant's own cycle. Every tag that these flags read
-belongs to a beat already counted in ``port_avail``, so it is stable.
+from the granted tile's ``head_gap`` in the grant's own cycle. ``head_gap`` samples the tag
+flops in every cycle, but the flags are used only for beats already counted in
+``port_avail``, whose tags no longer change.
 
 Engine interfaces (core clock)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
