@@ -233,9 +233,8 @@ packet type are kept per port in flops, because a port has one open packet at a 
 under line sync spans packets of other channels, so what the line end needs is kept per
 context: the line's data type in group A (the merge state, taken from the line's first long
 packet), and its error flag in group B beside the partial word, set by every packet of the
-line that ends in error and read by the line end. There
-is no burst-deep buffer at the engine input, so only 16 pixel lanes are built (see Pixel
-lanes).
+line that ends in error and read by the line end. There is no burst-deep buffer at the engine
+input, so only 16 pixel lanes are built (see Pixel lanes).
 
 A line's last beat takes a second slot when it makes two output words, as the plan's rule
 for output slots says. The merge state carries each context's partial-word count for that
@@ -245,11 +244,11 @@ and no later beat waits in the input buffer. A gap that the line end does not ne
 At 16 lanes a one-beat packet never makes two words and never leaves whole pixel groups in
 the residue, so short packets get no gap. The cost is one cycle per long packet, under 2% at
 lines of 1 KB (the bench's ``workload`` rate fell from 142.6 to 141.0 Gbps), and the grant
-latency stays 5. An earlier version held the engine input for
-the second slot instead. When line ends came close together, such as two bursts that each
-ended a line with two words or a line end followed by a frame end, later beats waited in the
-input buffer and behind its hold, and the engine latency reached 10 cycles. A version before
-that gave every line end a slot of its own and reached 11.
+latency stays 5. An earlier version held the engine input for the second slot instead. When
+line ends came close together, such as two bursts that each ended a line with two words or a
+line end followed by a frame end, later beats waited in the input buffer and behind its
+hold, and the engine latency reached 10 cycles in the design review's worked case. A version
+before that gave every line end a slot of its own and reached 11.
 
 The context read and the byte counts of a header beat start from the raw header bits, and
 the corrected fields reach E1 from the decoder. A header is replayed only when its correction
@@ -264,9 +263,10 @@ place in the same cycle: with the decoder in front of the byte count, the count 
 
 The bytes left of a port's open packet and its long-packet flag are kept per port, and the
 head beat's copy is registered a cycle ahead, with the value that the beat leaving the head
-writes at the same edge forwarded. The port select then stays off the byte count, which was
-the worst setup path at the slow corner (head port bit, a fan-out of 65 to the per-port
-registers, an 8:1 select and the byte count into ``e1_payload``).
+writes at the same edge forwarded. The port select then stays off the byte count. Before,
+the head port bit, its fan-out of 65 to the per-port registers, the 8:1 select and the byte
+count into ``e1_payload`` made the worst setup path of sign-off run 15 (-18.2 ps at the slow
+corner).
 
 Pixel lanes
 -----------
