@@ -109,6 +109,13 @@ The read pipeline is G0 grant register, G1 tile read address and read enable, G2
 G3 tile read station, G4 merge station, E0 engine input register. With no hold a grant
 registered in cycle t puts the burst's first beat into E0 at t+5.
 
+G1 leaves one read slot empty after the last beat of every packet that spans more than one
+beat (a gap beat, with ``eop`` set and ``sop`` clear in the tile's tag flops). This read gap
+reaches E1 in the cycle in which the merge stage may need a second slot for a line end (see
+Engine pipeline). Inside a burst the tile pauses for one cycle and the rest of the burst
+follows. When a burst's last beat is a gap beat, the arbiter makes its next grant one cycle
+later, so every burst still reaches E0 at t+5.
+
 .. list-table::
    :header-rows: 1
 
@@ -130,12 +137,27 @@ registered in cycle t puts the burst's first beat into E0 at t+5.
    * - ``in_valid``, ``in_data``, ``in_tag``, ``in_port[2:0]``, ``in_first``
      - read_merge, engine
      - OR of the two G4 merge stations, registered at E0 inside the engine
+   * - ``pause[n]``
+     - port_fifo, arbiter
+     - registered; tile n issued a gap beat at the last edge and has beats of the burst left
+   * - ``head_gap[n]``
+     - port_fifo, arbiter
+     - registered; the next beat that tile n will read is a gap beat
+   * - ``tail_gap[n]``
+     - port_fifo, arbiter
+     - tile n reads the last beat of its burst at the next edge, and it is a gap beat
    * - ``hold``
      - engine, arbiter, port_fifo, read_merge
      - registered; while high nothing from G0 to G4 changes and every ``ren_in`` is low
 
 The arbiter grants back to back: after a grant of L beats in cycle t the next grant is in
-cycle t+L, so the read bus carries a beat every cycle while ports hold credits.
+cycle t+L, plus one cycle for each read gap of the burst, so the read bus carries a beat in
+every cycle but the gaps while ports hold credits. The burst does not count down while its
+tile pauses. The grant that would follow a burst whose last beat is a gap beat waits one
+cycle, which the arbiter sees from ``tail_gap`` one cycle ahead, or, for a one-beat burst,
+from the granted tile's ``head_gap`` in the grant's own cycle. ``head_gap`` samples the tag
+flops in every cycle, but the flags are used only for beats already counted in
+``port_avail``, whose tags no longer change.
 
 Engine interfaces (core clock)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -184,12 +206,13 @@ Stages are counted from the cycle in which a beat is registered at E0, with
      - Work ahead of the register
    * - E0
      - 0
-     - input register and one skid entry; ``hold`` is one flop, the output hold or both
-       entries full
+     - input register and one skid entry, beside the bytes left and long-packet flag of the
+       head beat's port; ``hold`` is one flop, the output hold or both entries full
    * - E1
      - 1
      - header ECC, payload and CRC bytes left per port, group A read from the raw channel
-       bits; a header whose ECC corrected a bit is replayed once with the corrected fields
+       bits; a header whose correction changed a channel bit, or a long packet's type or word
+       count, is replayed once with the corrected fields
    * - E2
      - 2
      - context merge (frame, line, residue count), events
@@ -206,16 +229,56 @@ Stages are counted from the cycle in which a beat is registered at E0, with
 
 This differs from the plan in three ways. The context read is issued at E0 rather than
 prefetched during G1 to G4, so the grant is not used by the engine. CRC, word count and
-packet type are kept per port in flops, because a port has one open packet at a time. Below
-16 lanes the unpacker stalls through residue passes behind the same two-entry input buffer,
-with no burst-deep buffer.
+packet type are kept per port in flops, because a port has one open packet at a time. A line
+under line sync spans packets of other channels, so what the line end needs is kept per
+context: the line's data type in group A (the merge state, taken from the line's first long
+packet), and its error flag in group B beside the partial word, set by every packet of the
+line that ends in error and read by the line end. There is no burst-deep buffer at the engine
+input, so only 16 pixel lanes are built (see Pixel lanes).
 
-A line's last beat takes a second slot only when it makes two output words, as the plan's
-rule for output slots says, or when it leaves whole pixel groups in the residue to unpack. The merge state carries
-each context's partial-word count for that decision. An earlier version gave every line end a
-slot of its own, and when line ends of different contexts came close together, beats waited in
-the input buffer and the engine latency reached 11 cycles.
+A line's last beat takes a second slot when it makes two output words, as the plan's rule
+for output slots says. The merge state carries each context's partial-word count for that
+decision, so it is made only at E1. The slot is therefore prepared at G1: the read gap behind
+a multi-beat packet's last beat arrives at E1 just as the merge stage takes the second slot,
+and no later beat waits in the input buffer. A gap that the line end does not need is lost.
+At 16 lanes a one-beat packet never makes two words and never leaves whole pixel groups in
+the residue, so short packets get no gap. The cost is one cycle per long packet, under 2% at
+lines of 1 KB (the bench's ``workload`` rate fell from 142.6 to 141.0 Gbps), and the grant
+latency stays 5. An earlier version held the engine input for the second slot instead. When
+line ends came close together, such as two bursts that each ended a line with two words or a
+line end followed by a frame end, later beats waited in the input buffer and behind its
+hold, and the engine latency reached 10 cycles in the design review's worked case. A version
+before that gave every line end a slot of its own and reached 11.
 
+The context read and the byte counts of a header beat start from the raw header bits, and
+the corrected fields reach E1 from the decoder. A header is replayed only when its correction
+changed a bit that the raw start used: a channel bit (DI bits 7:6 and the VCX bits), or the
+data type or word count of a long packet. A frame or line boundary takes its corrected type
+and number at E1 and is never replayed for them, because its raw byte counts are not used
+(it is one beat and never active payload), so a corrected bit in its data type, word count or
+ECC byte costs no cycle. The corrected word count of a long packet cannot take the raw one's
+place in the same cycle: with the decoder in front of the byte count, the count into
+``e1_payload`` became the slowest path of the synthesized netlist, arriving at 811 ps against
+854 ps required at the slow corner before any wire is counted.
+
+The bytes left of a port's open packet and its long-packet flag are kept per port, and the
+head beat's copy is registered a cycle ahead, with the value that the beat leaving the head
+writes at the same edge forwarded. The port select then stays off the byte count. Before,
+the head port bit, its fan-out of 65 to the per-port registers, the 8:1 select and the byte
+count into ``e1_payload`` made the worst setup path of sign-off run 15 (-18.2 ps at the slow
+corner).
+
+Pixel lanes
+-----------
+
+The design is built with ``PIXEL_LANES`` = 16, and the top level refuses any other value at
+elaboration. Below 16 lanes the 8-bit types and RAW10 bring more components per beat than the
+lanes carry, so the unpacker needs residue passes. Without the plan's burst-deep buffer at the
+engine input those passes fill the two-entry input buffer and raise the hold while another
+port's grant is in flight, and that port's first beat then reaches E0 later than 6 cycles
+after its grant. The engine's residue step tables also double below 16 lanes, and synthesis at
+12 lanes did not finish within the flow's memory. ``make check-lanes`` elaborates the top at
+12 and at 16 lanes, and passes only if 12 is refused and 16 accepted.
 
 Resets
 ------
