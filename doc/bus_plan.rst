@@ -9,8 +9,8 @@ repeaters and the layers, and how they are held to the grant bound of 6 cycles a
 bound of 9 cycles. ``scripts/bus_report.tcl`` (``make bus-report``) measures the same figures
 on the placed or routed database and compares them with the plan below.
 
-Coordinates are in the core of 273.46 x 136.62 um, from its lower left corner; port tile n is
-x = 34.18 n to 34.18 (n + 1) um (the floorplan document gives the regions).
+Coordinates are in the core of 272.592 x 136.35 um, from its lower left corner; port tile n is
+x = 34.074 n to 34.074 (n + 1) um (the floorplan document gives the regions).
 
 Stations
 --------

@@ -19,7 +19,7 @@ repair buffers and the clock trees. ``make synth`` prints the result of this rul
 cell counts in ``build/flow/cells_by_unit.txt``, so the outline can be fixed at RTL freeze
 from the frozen netlist.
 
-The first committed version of the full RTL gave these figures:
+The frozen RTL gives these figures (``build/flow/cells_by_unit.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -27,30 +27,31 @@ The first committed version of the full RTL gave these figures:
    * - Item
      - Value
    * - standard cells
-     - 79,916 (15,676 flops)
+     - 78,358 (15,690 flops)
    * - cell area as synthesized
-     - 10,595 um2
+     - 10,461 um2
    * - cell area with scan flops
-     - 11,734 um2
+     - 11,600 um2
    * - with 12% for repair and clock trees
-     - 13,142 um2
+     - 12,992 um2
    * - taps (0.35% of the core)
-     - 131 um2
+     - 130 um2
    * - macros (16 of 8.36 x 28 um, 6 of 8.36 x 33.6 um)
      - 5,431 um2
    * - core at 50%
-     - 37,408 um2
-   * - core outline, 8 x 633 sites by 506 rows
-     - 273.46 x 136.62 um
+     - 37,106 um2
+   * - core outline, 8 x 631 sites by 505 rows
+     - 272.592 x 136.35 um
    * - die outline, 1.08 um margin
-     - 275.62 x 138.78 um
+     - 274.752 x 138.51 um (38,056 um2)
 
-The core width is a whole number of sites in each of the eight port tiles (633 sites of
+The core width is a whole number of sites in each of the eight port tiles (631 sites of
 0.054 um), and the height a whole number of 0.27 um rows. ``TILE_SITES`` and ``CORE_ROWS`` in
-``flow/config.mk`` set both. The plan started from 248.4 x 124.2 um (575 sites, 460 rows),
-which assumed 50,000 cells. The netlist has 80,000, and an earlier version with 108,000 filled
-the small outline to 68% before placement, so the flow now uses the outline above. The run records give
-the cell counts per unit and the placements in both outlines.
+``flow/config.mk`` set both, and the floorplan check holds the database to them. The plan
+started from 248.4 x 124.2 um (575 sites, 460 rows), which assumed 50,000 cells. The first
+committed RTL, with 80,000 cells, had a core of 633 sites by 506 rows (273.46 x 136.62 um),
+which the runs up to run 16 used. The outline above was frozen with the RTL and is the one the
+die-area goal of the limits holds.
 
 Regions
 -------
@@ -64,18 +65,18 @@ Coordinates are in the core, from its lower left corner.
      - Place
      - Contents
    * - byte strip
-     - y 0 to 10.26 um, full width
+     - y 0 to 9.72 um, full width
      - lane alignment and beat packing of each port, under its own pins
    * - port tiles
-     - y 10.26 to 38.26 um, tile n at x n x 34.18 um
+     - y 9.72 to 37.72 um, tile n at x n x 34.074 um
      - the tile's two FIFO macros at its boundaries, the write side and tag flops, the
        core-side read station in the channel between the macros
    * - middle
-     - y 38.26 to 84.9 um
+     - y 37.72 to 84.36 um
      - read merge and arbiter at the centre, header and CRC, the context macros in one row
-       (y 51.3 to 84.9 um), the context pipeline
+       (y 50.76 to 84.36 um), the context pipeline
    * - north band
-     - y 84.9 um to the top
+     - y 84.36 um to the top
      - unpacker and packer by pixel lane, the output stage along the north edge
    * - west
      - beside the west pins
@@ -87,30 +88,32 @@ connections pull it.
 Port tiles and FIFO macros
 --------------------------
 
-Each tile is one eighth of the core, 34.18 um. Its two ``fakeregfile_64x64`` macros stand at
-the tile's boundaries, 10.26 um (38 rows) above the core's south edge. The west one is flipped
+Each tile is one eighth of the core, 34.074 um. Its two ``fakeregfile_64x64`` macros stand at
+the tile's boundaries, 9.72 um (36 rows) above the core's south edge. The west one is flipped
 (FN) so that its pins, all on one side in M4, face east, and the east one stands in N with its
-pins facing west. Both face the tile's own channel, and each macro's back is against the
-neighbouring tile's macro, with no halo between them. The macro width of 8.36 um is not a
-whole number of sites, so the east macro's origin is rounded down to the site grid, which
-leaves 0.01 um between the two backs. Before detailed routing, a macro whose pin column lies
-within 14 nm of an M5 track moves away from its back by up to 38 nm, until the column lies
-midway between two tracks; the router found no way to such pins (run 13). In the same step
-every register file moves 12 nm down, so that its pins' centres lie on M4 tracks: on the rows
-they lie midway between two, and the router left ``rdata_out[47]`` of two FIFO macros
-unconnected (run 13, the 48-net trials). The 12 nm come out of the 0.54 um keep-out below the
-macro. The floorplan script does not yet place the macros so, which would make that step a
-no-op.
+pins facing west. Both face the tile's own channel. The backs of neighbouring tiles' macros
+stand 0.44 um apart, inside both halos, so no row runs between them.
 
-The channel between the macros is 34.18 - 8.36 - 8.37 = 17.45 um. A halo of 1.08 um (20
-sites) on each pin side keeps cells off the pin edge, which leaves 15.29 um of rows in the
-channel. The M5 straps stand 5.4 um apart, so at least two strap pairs cross every channel
-row, and the rails beside the halo are fed like any other. A halo of 0.54 um (two rows) lies
-above and below each macro. The script finds each macro's port through the byte clock on its
-``wclk`` pin, and the one that sorts first by name takes the west position (``u_ram_high``,
-bits 127 to 64, then ``u_ram_low``).
+The register files' pins are 24 nm squares on M4, 48 nm apart along the pin edge. The router
+needs each pin's centre on an M4 track and the pin column clear of the M5 tracks: in run 13
+it left pins between two M4 tracks unconnected and found no way to columns within 8 nm of an
+M5 track. The M4 and M5 tracks (48 nm) meet the rows only every 8 rows and the sites every 8
+sites. ``flow/macros.tcl`` therefore puts each macro on the nearest row whose M4 tracks pass
+through its pin centres, and moves it up to 7 sites into its channel, to the column farthest
+from an M5 track. For the FIFO macros that is row 36, two rows below the 10.26 um of the plan,
+and for the context macros row 188. Every pin column then lies 22 nm (FN) or 24 nm (N) from
+the nearest M5 track, the most that the site grid allows, and the routing stage's move onto the
+tracks (``flow/route_pre.tcl``) finds nothing to move. The floorplan check holds every pin of
+every macro to this and names a macro whose pins are off the tracks.
 
-The strip of 10.26 um under the macros holds the byte-side logic of about 1,300 cells a port,
+The channel between the macros is 16.97 um. A halo of 1.08 um (20 sites) on each pin side
+keeps cells off the pin edge, which leaves 14.81 um of rows in the channel. The M5 straps stand
+5.4 um apart, so at least two strap pairs cross every channel row, and the rails beside the halo
+are fed like any other. A halo of 0.54 um (two rows) lies above and below each macro. The script
+finds each macro's port through the byte clock on its ``wclk`` pin, and the one that sorts first
+by name takes the west position (``u_ram_high``, bits 127 to 64, then ``u_ram_low``).
+
+The strip of 9.72 um under the macros holds the byte-side logic of about 1,300 cells a port,
 close to the port's 50 pins.
 
 Context macros
@@ -118,8 +121,8 @@ Context macros
 
 The six ``fakeregfile_128x64`` macros stand in one row in the middle of the core, as three
 facing pairs centred at a quarter, a half and three quarters of the width. In each pair the
-west macro is flipped (FN) and the east one stands in N, so both face a channel of 20.52 um
-(380 sites) between them. Group A of the context (packet state and residue, ``u_merge_ram``
+west macro is flipped (FN) and the east one stands in N, so both face a channel of 19.99 um
+between them (20.52 um, 380 sites, before each moves onto the tracks). Group A of the context (packet state and residue, ``u_merge_ram``
 and ``u_unpack_ram`` in ``csirx_ctx_store``) takes the centre pair, next to the merge stage.
 Group B (the partial output word, ``g_word_ram[0]`` to ``[3]``) takes the outer pairs, words
 0 and 1 to the west and 2 and 3 to the east. The script tells the groups apart by structure:
@@ -136,11 +139,11 @@ same 1.08 um and 0.54 um halos apply.
    * - FIFO, ``fakeregfile_64x64``
      - FN west, N east
      - 16
-     - tile boundaries, y 10.26 um
+     - tile boundaries, y 9.72 um
    * - context, ``fakeregfile_128x64``
      - FN west, N east
      - 6
-     - pairs at W/4, W/2, 3W/4, y 51.3 um
+     - pairs at W/4, W/2, 3W/4, y 50.76 um
 
 Rows and taps
 -------------
@@ -148,8 +151,8 @@ Rows and taps
 The tap script cuts the rows around each macro by its halo and puts the kit's tap cell at both
 ends of every row segment (it doubles as the end cap) and every 25 um in between. The sign-off
 rule is 30 um along both wells, and the script checks every row against 25 um before the flow
-goes on. The channel rows are 15.29 um long, so their end taps alone cover them. At this
-outline the script places 2,524 end caps and 1,635 taps (121 um2).
+goes on. The channel rows are 14.81 um long, so their end taps alone cover them. At this
+outline the script places 2,522 end caps and 1,630 taps (121 um2).
 
 Pins
 ----
@@ -411,9 +414,13 @@ The flow stops with an error when:
   grid (fixed instances only) and after detailed placement (every instance);
 - a row has a site more than 25 um from a tap, or a flop is left without its scan twin.
 
-``scripts/check_floorplan.tcl`` then holds the placed database to this document: utilization
-between 40% and 65%, no cell within a macro's halo, pins on their edges in order at one pitch,
-macros in N or FN at their places, supply pins only on M9, no signal on M8 or M9, an
+``scripts/check_floorplan.tcl`` then holds the placed database to this document: the core of
+``TILE_SITES`` and ``CORE_ROWS``, utilization between 40% and 65%, no cell within a macro's
+halo, pins on their edges in order at one pitch, macros in N or FN at their places, every
+macro pin's centre on an M4 track and every pin column at least 14 nm from an M5 track, supply
+pins only on M9, no signal on M8 or M9, an
 obstruction on every reserved track and no supply shape or via on one, every flop but the
 reset synchronizers' a scan flop with SE driven from ``scan_en``, every clock gate's SE too,
-and SLVT on at most 32% of the standard cells. It exits with 1 on any miss.
+and SLVT on at most 32% of the standard cells. It exits with 1 on any miss. On the placed
+database with one FIFO macro moved 12 nm down (``tests/cases/macro_off_track.tcl``) it fails
+with ``MISS: g_port\[3\].u_port_fifo/u_ram/u_ram_low has 208 pins off the M4 tracks``.

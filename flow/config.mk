@@ -45,10 +45,11 @@ export SYNTH_CANONICALIZE_TCL = flow/synth_clock_gate.tcl
 
 # Floorplan
 # Eight port tiles of TILE_SITES sites across and CORE_ROWS rows of 0.27 um, in a 1.08 um margin.
-# 633 sites (34.18 um) by 506 rows is the 2:1 outline at 50% from the first committed RTL;
-# 575 by 460 is the starting 248.4 x 124.2 um. The floorplan document gives the derivation.
-TILE_SITES ?= 633
-CORE_ROWS ?= 506
+# 631 sites (34.074 um) by 505 rows is the outline frozen with the RTL, 2:1 at 50% from the
+# frozen netlist; 575 by 460 is the starting 248.4 x 124.2 um. The floorplan document gives
+# the derivation.
+TILE_SITES ?= 631
+CORE_ROWS ?= 505
 CORE_WIDTH := $(shell python3 -c 'print(round(8 * $(TILE_SITES) * 0.054, 3))')
 CORE_HEIGHT := $(shell python3 -c 'print(round($(CORE_ROWS) * 0.27, 3))')
 export DIE_AREA := 0 0 $(shell python3 -c 'print(round($(CORE_WIDTH) + 2.16, 3), round($(CORE_HEIGHT) + 2.16, 3))')

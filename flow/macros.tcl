@@ -20,16 +20,71 @@ set tile_width [expr {$core_width / 8}]
 set byte_strip 10.26
 set context_channel 20.52
 
+global m4_tracks m5_tracks site_dbu row_dbu
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set site_dbu [$site getWidth]
+set row_dbu [$site getHeight]
+
 # Rounds a core coordinate down onto the site or row grid
 proc on_grid {value origin step} {
     return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
 
+# Register-file pins are 24 nm squares on M4 at one edge, 48 nm apart. The router needs each
+# pin's centre on an M4 track (run 13: a pin between two tracks was left open) and its column
+# clear of the M5 tracks (run 13: columns 0 to 8 nm from a track found no way in). Rows repeat
+# against the M4 tracks every 8 rows and sites against the M5 tracks every 8 sites, so the
+# macro moves at most 4 rows to the nearest row that puts its pins on tracks, and up to 7 sites
+# towards its pin side to the column farthest from an M5 track.
+proc track_offset {lines at} {
+    set origin [lindex $lines 0]
+    set pitch [expr {[lindex $lines 1] - $origin}]
+    set offset [expr {($at - $origin) % $pitch}]
+    return [expr {min($offset, $pitch - $offset)}]
+}
+
 proc place {inst x y orient} {
-    global dbu
+    global dbu m4_tracks m5_tracks site_dbu row_dbu
     $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set pin [lindex [$inst getITerms] 0]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set pin $iterm
+            break
+        }
+    }
+
+    set best_y ""
+    foreach rows {0 -1 1 -2 2 -3 3 -4 4} {
+        $inst setLocation $x [expr {$y + $rows * $row_dbu}]
+        set box [$pin getBBox]
+        if {[track_offset $m4_tracks [expr {([$box yMin] + [$box yMax]) / 2}]] == 0} {
+            set best_y [expr {$y + $rows * $row_dbu}]
+            break
+        }
+    }
+    if {$best_y eq ""} {
+        utl::error FLW 915 "macros.tcl: no row within four puts the pins of [$inst getName] on M4 tracks"
+    }
+
+    set step [expr {$orient eq "MY" ? $site_dbu : -$site_dbu}]
+    set best_x $x
+    set best_clearance -1
+    for {set sites 0} {$sites < 8} {incr sites} {
+        $inst setLocation [expr {$x + $sites * $step}] $best_y
+        set box [$pin getBBox]
+        set clearance [track_offset $m5_tracks [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {$clearance > $best_clearance} {
+            set best_clearance $clearance
+            set best_x [expr {$x + $sites * $step}]
+        }
+    }
+    $inst setLocation $best_x $best_y
     $inst setPlacementStatus FIRM
+    utl::info FLW 916 "[$inst getName] $orient at ([expr {$best_x / $dbu}], [expr {$best_y / $dbu}]), pin column [expr {$best_clearance / $dbu}] um from an M5 track"
 }
 
 # The port a FIFO macro serves: its write clock traced back, through buffers or gates, to a byte clock pin

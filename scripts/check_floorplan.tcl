@@ -31,7 +31,7 @@ proc um {value} {
 set settings {}
 set config [open flow/config.mk]
 foreach line [split [read $config] \n] {
-    if {[regexp {^export\s+(\w+)\s*:?=\s*(.*)$} $line -> name value]} {
+    if {[regexp {^(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$} $line -> name value]} {
         dict set settings $name [string trim $value]
     }
 }
@@ -43,6 +43,12 @@ if {[dict get $settings MIN_ROUTING_LAYER] ne "M2" || [dict get $settings MAX_RO
 # Outline and utilization
 set core_width [expr {[$core dx] / $dbu}]
 set core_height [expr {[$core dy] / $dbu}]
+set site [[lindex [$block getRows] 0] getSite]
+set tile_sites [dict get $settings TILE_SITES]
+set core_rows [dict get $settings CORE_ROWS]
+if {[$core dx] != 8 * $tile_sites * [$site getWidth] || [$core dy] != $core_rows * [$site getHeight]} {
+    miss "core [format %.3f $core_width] x [format %.3f $core_height] um is not 8 x $tile_sites sites by $core_rows rows"
+}
 set aspect [expr {$core_width / $core_height}]
 if {$aspect < 1.9 || $aspect > 2.1} {
     miss "core aspect ratio [format %.2f $aspect], not 2:1"
@@ -64,7 +70,6 @@ if {$utilization < 40 || $utilization > 65} {
 
 # Macros: N or FN, FIFO pairs at their tile's boundaries, context pairs facing
 set tile [expr {[$core dx] / 8.0}]
-set site [[lindex [$block getRows] 0] getSite]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -80,23 +85,54 @@ foreach inst $macros {
     if {$master eq "fakeregfile_64x64"} {
         set west_edge [expr {([$box xMin] - [$core xMin]) / $tile}]
         set east_edge [expr {([$box xMax] - [$core xMin]) / $tile}]
-        # Before detailed routing a macro may move up to 38 nm off its boundary, so that its
-        # pin column lies between two M5 tracks (flow/route_pre.tcl): the tolerance is one
-        # site (54 nm), which also covers the east macro's rounding to the site grid.
-        if {[$inst getOrient] eq "MY" && abs($west_edge - round($west_edge)) * $tile >= [$site getWidth]} {
+        # A macro stands up to 7 sites into its channel, where its pin column lies between
+        # two M5 tracks, and the east one is rounded to the site grid: 8 sites of tolerance.
+        if {[$inst getOrient] eq "MY" && abs($west_edge - round($west_edge)) * $tile >= 8 * [$site getWidth]} {
             miss "[$inst getName] (FN) is not at its tile's west boundary"
         }
-        if {[$inst getOrient] eq "R0" && abs($east_edge - round($east_edge)) * $tile >= [$site getWidth]} {
+        if {[$inst getOrient] eq "R0" && abs($east_edge - round($east_edge)) * $tile >= 8 * [$site getWidth]} {
             miss "[$inst getName] (N) is not at its tile's east boundary"
         }
     }
 }
 
-# Keep-outs: no cell within a macro's halo, 1.08 um at the sides and 0.54 um above and below.
-# Before detailed routing every macro moves down 12 nm, onto the M4 tracks (flow/route_pre.tcl),
-# and up to 38 nm sideways: the halo is held 12 nm and 38 nm short of those.
-set halo_x [expr {round(1.08 * $dbu) - 38}]
-set halo_y [expr {round(0.54 * $dbu) - 12}]
+# Macro pins on the routing grid: every pin's centre on an M4 track, and every pin column at
+# least 14 nm from the nearest M5 track
+proc track_offset {lines at} {
+    set origin [lindex $lines 0]
+    set pitch [expr {[lindex $lines 1] - $origin}]
+    set offset [expr {($at - $origin) % $pitch}]
+    return [expr {min($offset, $pitch - $offset)}]
+}
+set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+foreach inst $macros {
+    set off_m4 0
+    set columns {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {[track_offset $m4_tracks [expr {([$box yMin] + [$box yMax]) / 2}]] != 0} {
+            incr off_m4
+        }
+        dict set columns [expr {([$box xMin] + [$box xMax]) / 2}] 1
+    }
+    if {$off_m4 > 0} {
+        miss "[$inst getName] has $off_m4 pins off the M4 tracks"
+    }
+    foreach column [dict keys $columns] {
+        set clearance [track_offset $m5_tracks $column]
+        if {$clearance < 14} {
+            miss "[$inst getName] has its pin column at x [um $column] um, $clearance nm from an M5 track"
+        }
+    }
+}
+
+# Keep-outs: no cell within a macro's halo, 1.08 um at the sides and 0.54 um above and below
+set halo_x [expr {round(1.08 * $dbu)}]
+set halo_y [expr {round(0.54 * $dbu)}]
 set intruders 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
