@@ -15,8 +15,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps one track wide, VSS and VDD on the two free tracks of every 28th triple. The
-# offset is to the first strap's centre line.
+# M7 straps one track wide, VSS and VDD on the two free tracks of every fourth triple, so
+# that each M6 and M8 strap has a V6 and V7 stack every 0.768 um. The offset is to the first
+# strap's centre line. The straps run to the die's edges: pdngen trims a strap that stops at
+# the core to its last via, and the V7 cut there would lack M7 beyond it.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core_left [[$block getCoreArea] xMin]
@@ -30,7 +32,7 @@ while {[lindex $m7_tracks $index] - $m7_width / 2 < $core_left} {
 }
 set m7_offset [expr {([lindex $m7_tracks $index] - $core_left) / $dbu}]
 add_pdn_stripe -grid core -layer M7 -width [expr {$m7_width / $dbu}] -spacing [expr {($m7_pitch - $m7_width) / $dbu}] \
-    -pitch [expr {84 * $m7_pitch / $dbu}] -offset $m7_offset -starts_with GROUND
+    -pitch [expr {12 * $m7_pitch / $dbu}] -offset $m7_offset -starts_with GROUND -extend_to_boundary
 
 # Upper mesh
 # M8 repeats M6 strap for strap, so each V6 and V7 stand on the same spot of an M7 strap and
@@ -46,7 +48,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Register files: their M4 supply stripes meet the M5 straps that cross them
-define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeregfile_128x64} -voltage_domains CORE \
+# Register files
+# Five pairs of M5 straps over each register file, 1.5 um apart and centred on its 8.36 um
+# width, cross every M4 supply stripe five times per net along its length and meet the core's
+# M6 straps. They stand 1 um clear of the pin edge, which faces east or west by orientation.
+define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeregfile_128x64} -voltage_domains CORE -halo {1.08 0.54 1.08 0.54} \
     -orient {R0 MY}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.5 -offset 1.084 -number_of_straps 5
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
