@@ -206,13 +206,15 @@ the 0.032 um spacing to the chip's wire.
 ASAP7's M7 end-of-line rule (0.03 um beyond a line end narrower than 0.0375 um, over a window
 0.04 um to each side) reaches the neighbouring track. Every free track is next to a reserved
 one, so each of our M7 line ends faces the chip's wire. The router sees the obstructions as
-metal and has to keep its line ends legal against them, and the ends of the M7 power straps
-at the core's edge face them too. How much M7 this costs is seen at routing.
+metal and has to keep its line ends legal against them. The M7 power straps run to the die's
+edges, so none of their ends faces a reserved track inside the block. How much M7 this costs
+is seen at routing.
 
 Power grid
 ----------
 
-The grid runs from the M1 and M2 rails up to M9, whose straps are the block's supply pins.
+The grid runs from the M1 and M2 rails up to M9, whose straps are the block's supply pins. The
+register files draw most of the current, so they get straps of their own.
 
 .. list-table::
    :header-rows: 1
@@ -229,12 +231,18 @@ The grid runs from the M1 and M2 rails up to M9, whose straps are the block's su
      - one row
      - 0.54
      - cell rails
-   * - M5
+   * - M5, core
      - vertical
      - 0.12
      - 0.072
      - 5.4
-     - rails to M6, and the macros' M4 supply stripes
+     - rails to M6
+   * - M5, register files
+     - vertical
+     - 0.12
+     - 0.072
+     - 1.5, five pairs a macro
+     - the macros' M4 supply stripes to M6
    * - M6
      - horizontal
      - 0.288
@@ -245,8 +253,9 @@ The grid runs from the M1 and M2 rails up to M9, whose straps are the block's su
      - vertical
      - 0.032
      - 0.032
-     - 5.376
-     - via landings between M6 and M8, VSS and VDD on the two free tracks of one triple
+     - 0.768
+     - via landings between M6 and M8, VSS and VDD on the two free tracks of every fourth
+       triple, from the die's south edge to its north edge
    * - M8
      - horizontal
      - 0.288
@@ -257,45 +266,152 @@ The grid runs from the M1 and M2 rails up to M9, whose straps are the block's su
      - vertical
      - 1.6
      - 1.6
-     - 10.8
+     - 10.8, 25 pairs centred on the core
      - upper mesh and block pins
 
-The M7 straps are the awkward layer: they must fit between two reserved tracks, so they are
-one minimum wire wide and carry 12.5 ohm per um. We avoid running current along them. M8 lies
-exactly over M6, strap for strap, so the V6 and V7 cuts of each crossing sit on the same spot
-of an M7 strap, and the M7 strap between them is only the cut's landing. With 51 M7 straps per
-net across the core and 26 M6 straps per net, there are about 1,300 stacked crossings per net.
+The M7 straps must fit between two reserved tracks, so they are one minimum wire wide and
+carry 12.5 ohm per um. We avoid running current along them. M8 lies exactly over M6, strap for
+strap, so the V6 and V7 cuts of each crossing sit on the same spot of an M7 strap, and the M7
+strap between them is only the cut's landing. With 355 M7 straps per net across the core and
+26 M6 straps per net, there are about 9,200 stacked crossings per net, one every 0.768 um
+along each M6 strap. The straps take a quarter of the free M7 tracks. The router used 138 um
+of M7 for signals in run 13.
 
-For a first budget we take 160 mA per net at 0.7 V, about 1.3 times the sum of the macros at
-the specification's 39 mW, 16 mW of logic at 10% input activity on the placed netlist, and
-30 mW allowed for the clock trees. The workload's activity replaces this estimate once the
-bench runs on the netlist. The drop then stays below 1%:
+Via cut pitches are set above M6, where pdngen's defaults break the kit's spacing: 0.34 by
+0.08 um between M6 and M7, 0.08 um between M7 and M8, and 0.114 um between M8 and M9. The
+platform gives M8 and M9 no resistance, so the flow sets the extraction rules' values before
+its own grid checks. The reserved-track obstructions are added after pdngen, because pdngen
+refuses a via next to an obstruction on M7, although the merged strap meets spacing.
+
+Register files
+~~~~~~~~~~~~~~
+
+A register file's supply pins are M4 stripes across its 8.36 um width, 1.536 um apart for each
+net (18 a net on a FIFO macro). At the workload's power a FIFO macro draws 5.5 mW and a context
+macro 8.7 mW, the Liberty's power plus the specification's estimates of 1.5 and 2.5 mW, which
+is 7.9 and 12.4 mA from an area of 234 and 281 um2. The standard cells draw about 1.4 uA per
+um2. Fed only where a core M5 strap happened to cross it, each macro's centre was the worst
+node of its area in run 15 (VDD 2.57% at port 7's ``u_ram_low``, VSS 2.27%, standard cells
+under 0.9%). Read per layer inside that macro (the table at the end of this section), most of
+its 18 mV lay in the macro's own feed, the M4 stripes, their V4 cuts and the M5 straps, and
+the rest in M6 and M8, which carried the current sideways to the few V6 and V7 stacks.
+
+The macro grid puts five pairs of M5 straps over each register file, 1.5 um apart and centred
+on its width, so they stand 1 um clear of the pin edge in either orientation. Each M4 stripe
+is fed five times along its length, and each strap meets every M6 strap that crosses the
+macro. The denser M7 straps then take the current up from M6 within 0.4 um of where it
+arrives. The macro grid has a halo of 1.08 um at the sides and 0.54 um above and below, the
+rows' halo, which keeps the core's rails and M5 straps out of the gaps between macros, where
+they would be left unconnected.
+
+The M7 straps run from die edge to die edge. pdngen trims a strap that ends at the core's edge
+back to its last via, which left the outermost V7 cut of every M7 strap 8 nm from the strap's
+end, where the deck asks for 11 nm on two opposite sides (V7.M7.EN.1, 46 markers in run 15's
+sampled windows). A strap extended to the die boundary is not trimmed, and its outermost cut
+lies 1.46 um inside its end. The kit's deck, run on the M6 to M8 layers of the grid in two
+bands of 275 x 10 um along the south and north edges, found 102 V7.M7.EN.1 markers in each
+band with the old grid and none with this one. Around the macros of tile 0, on M4 to M8, the
+new grid adds no rule class that the old one did not have (V4.M5.AUX.2, V5.M6.AUX.2,
+V7.M8.AUX.2, M8.S.6 and M8.S.8, which stock blocks break too).
+
+Judging the drop before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/grid_drop.tcl`` runs OpenROAD's ``analyze_power_grid`` on a placed database, one net
+a session. Like sign-off's ir check it takes the kit's sheet and cut resistances, feeds the net
+over its M9 pins and gives each macro the specification's power on top of its Liberty power.
+The instance power comes from a sign-off power run (run 15's ``power/instances.tsv``). On run
+15's routed database these inputs give sign-off's figure exactly (VDD 2.57%). A placed
+database lacks the clock trees, hold buffers and fill, so the script scales the placed cells'
+power up to the workload's total (by 1.73). The macros' drop, which sets the worst node, is
+then comparable with sign-off's. The standard cells' drop is comparable in total but not in
+where it falls. The script also writes the grid's resistor network and the current in each
+segment, and ``scripts/grid_levels.py`` reads from them the largest drop across one segment on
+each metal and via level inside each macro, which is how the drop per layer is read here.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Estimate
-   * - M9, fed along its full length as block pins
-     - under 0.1 mV
-   * - M8 between M9 straps (1.2 ohm/um, 5.4 um band)
-     - 0.4 mV
-   * - V7 and V6 stacks, three cuts each, 0.12 mA a stack
-     - 0.7 mV
-   * - M6 between M7 straps, and M5 between M6 straps
-     - 0.5 mV
-   * - M2 to M5 via stacks and the rails
-     - 0.8 mV
-   * - total
-     - about 3 mV, 0.4%
+   * - Grid
+     - Database
+     - How
+     - VDD
+     - VSS
+     - Worst macro
+     - Standard cells (VDD, VSS)
+   * - core M5 straps only, M7 every 28th triple
+     - run 15, routed
+     - sign-off's ir check
+     - 2.57%
+     - 2.27%
+     - port 7 ``u_ram_low``
+     - under 0.9%
+   * - core M5 straps only, M7 every 28th triple
+     - run 17, placed
+     - ``grid_drop.tcl``
+     - 2.19%
+     - 1.97%
+     - port 5 ``u_ram_high`` (VDD), ``u_unpack_ram`` (VSS)
+     - 0.88%, 0.94%
+   * - macro grid, M7 every fourth triple, M9 as before
+     - run 17, placed
+     - ``grid_drop.tcl``
+     - 0.70%
+     - 1.03%
+     - port 7 ``u_ram_low``
+     - 0.40%, 0.51%
+   * - the same with M9 centred on the core
+     - run 17, placed
+     - ``grid_drop.tcl``
+     - 0.83%
+     - 0.76%
+     - port 0 ``u_ram_high`` (VDD), port 7 ``u_ram_low`` (VSS)
+     - 0.40%, 0.50%
 
-Via cut pitches are set above M6, where pdngen's defaults break the kit's spacing: 0.34 by
-0.08 um between M6 and M7, 0.08 um between M7 and M8, and 0.114 um between M8 and M9. The
-macro grid adds only the M4 to M5 vias where the core's M5 straps cross the macros' M4
-stripes. The platform gives M8 and M9 no resistance, so the flow sets the extraction rules'
-values before its own grid checks. The reserved-track obstructions are added after pdngen,
-because pdngen refuses a via next to an obstruction on M7, although the merged strap meets
-spacing.
+The M9 pairs first started 1.9 um from the core's west edge and ended 6.7 um from its east
+edge, so port 7's ``u_ram_low`` stood wholly east of the last VSS strap and reached 1.03% on
+VSS while every other macro stayed under 0.71%. Centred, they leave 4.3 um at either edge, and
+the macros lie between 0.54% and 0.83% on both nets. The flow uses the centred grid.
+
+The drop per level inside port 7's ``u_ram_low``, as the largest current times resistance of
+one grid segment there (mV, VDD):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - V8
+     - M8
+     - V7
+     - M7
+     - V6
+     - M6
+     - V5
+     - M5
+     - V4
+     - M4
+   * - run 15, routed, old grid
+     - 0.5
+     - 3.4
+     - 1.5
+     - 2.2
+     - 2.1
+     - 3.3
+     - 1.0
+     - 5.2
+     - 4.1
+     - 4.5
+   * - run 17, placed, macro grid and centred M9
+     - 0.4
+     - 0.5
+     - 0.5
+     - 1.4
+     - 0.7
+     - 0.3
+     - 0.4
+     - 0.9
+     - 1.4
+     - 1.4
 
 Clocks
 ------

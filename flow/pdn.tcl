@@ -36,9 +36,14 @@ add_pdn_stripe -grid core -layer M7 -width [expr {$m7_width / $dbu}] -spacing [e
 
 # Upper mesh
 # M8 repeats M6 strap for strap, so each V6 and V7 stand on the same spot of an M7 strap and
-# no current runs along the narrow M7. M9 is wide and carries the block's supply pins.
+# no current runs along the narrow M7. M9 is wide and carries the block's supply pins. Its
+# pairs are centred on the core, so that the register files at the east and west edges have
+# an M9 strap of each net over them. The offset is to the first strap's centre line.
 add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
+set core_width [expr {[[$block getCoreArea] dx] / $dbu}]
+set m9_pairs [expr {int(($core_width - 4.8) / 10.8) + 1}]
+set m9_offset [expr {round((($core_width - ($m9_pairs - 1) * 10.8 - 4.8) / 2 + 0.8) * 1000) / 1000.0}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset $m9_offset
 
 # Vias, with cut pitches that keep the kit's via spacing above M6
 add_pdn_connect -grid core -layers {M1 M2}

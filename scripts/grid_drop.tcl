@@ -85,8 +85,9 @@ foreach inst $macros {
 }
 close $boxes
 
-# The net over its M9 pins, as the block is fed. The solver keeps state from one net to the
-# next (map::at on the second), so each session analyses one net.
+# The net over its M9 pins, as the block is fed. The resistor network goes to a SPICE file for
+# reading the drop per layer. write_pg_spice stops with map::at once the resistors are written,
+# before the current sinks, which that reading does not need.
 analyze_power_grid -net $net -voltage_file $out/$net.voltage.csv -enable_em -em_outfile $out/$net.current.csv
 catch {write_pg_spice -net $net $out/$net.sp}
 
