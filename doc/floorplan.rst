@@ -308,26 +308,32 @@ The M7 straps run from die edge to die edge. pdngen trims a strap that ends at t
 back to its last via, which left the outermost V7 cut of every M7 strap 8 nm from the strap's
 end, where the deck asks for 11 nm on two opposite sides (V7.M7.EN.1, 46 markers in run 15's
 sampled windows). A strap extended to the die boundary is not trimmed, and its outermost cut
-lies 1.46 um inside its end. The kit's deck, run on the M6 to M8 layers of the grid in two
-bands of 275 x 10 um along the south and north edges, found 102 V7.M7.EN.1 markers in each
-band with the old grid and none with this one. Around the macros of tile 0, on M4 to M8, the
-new grid adds no rule class that the old one did not have (V4.M5.AUX.2, V5.M6.AUX.2,
-V7.M8.AUX.2, M8.S.6 and M8.S.8, which stock blocks break too).
+lies 1.46 um inside its end. pdngen also gives each supply pin a shape at every strap end on
+the die's edge, so ``flow/pdn_post.tcl`` makes each supply pin again from its M9 shapes alone
+(the floorplan check found 1,420 M7 pin shapes before that). The kit's deck, run on the M6 to
+M8 layers of the grid in two bands of 275 x 10 um along the south and north edges, found 102
+V7.M7.EN.1 markers in each band with the old grid and none with this one. Around the macros of
+tile 0, on M4 to M8, the new grid adds no rule class that the old one did not have
+(V4.M5.AUX.2, V5.M6.AUX.2, V7.M8.AUX.2, M8.S.6 and M8.S.8, which stock blocks break too).
 
 Judging the drop before routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/grid_drop.tcl`` runs OpenROAD's ``analyze_power_grid`` on a placed database, one net
-a session. Like sign-off's ir check it takes the kit's sheet and cut resistances, feeds the net
-over its M9 pins and gives each macro the specification's power on top of its Liberty power.
-The instance power comes from a sign-off power run (run 15's ``power/instances.tsv``). On run
-15's routed database these inputs give sign-off's figure exactly (VDD 2.57%). A placed
-database lacks the clock trees, hold buffers and fill, so the script scales the placed cells'
-power up to the workload's total (by 1.73). The macros' drop, which sets the worst node, is
-then comparable with sign-off's. The standard cells' drop is comparable in total but not in
-where it falls. The script also writes the grid's resistor network and the current in each
-segment, and ``scripts/grid_levels.py`` reads from them the largest drop across one segment on
-each metal and via level inside each macro, which is how the drop per layer is read here.
+Sign-off's ir check cannot judge a placed database: its power check extracts the routed nets
+first and stops with "extraction found no routed net" (``signoff run signoff/csirx.toml --only
+ir -D stage=3_place``). ``scripts/grid_drop.tcl`` therefore runs OpenROAD's
+``analyze_power_grid`` on a placed database, one net a session. Like sign-off's ir check it
+takes the kit's sheet and cut resistances, feeds the net over its M9 pins and gives each macro
+the specification's power on top of its Liberty power. The instance power comes from a sign-off
+power run (run 15's ``power/instances.tsv``). On run 15's routed database these inputs give
+sign-off's figure exactly (VDD 2.57%, 18 mV at port 7's ``u_ram_low``). A placed database lacks
+the clock trees, hold buffers and fill, so the script scales the placed cells' power up to the
+workload's total (by 1.73). The macros' drop, which sets the worst node, is then comparable
+with sign-off's. The standard cells draw the workload's total current, but spread as the placed
+cells lie rather than as the routed block's, so their figure is a guide only. The script also
+writes the grid's resistor network and the current in each segment, and
+``scripts/grid_levels.py`` reads from them the largest drop across one segment on each metal
+and via level inside each macro, which is how the drop per layer is read here.
 
 .. list-table::
    :header-rows: 1
@@ -367,11 +373,28 @@ each metal and via level inside each macro, which is how the drop per layer is r
      - 0.76%
      - port 0 ``u_ram_high`` (VDD), port 7 ``u_ram_low`` (VSS)
      - 0.40%, 0.50%
+   * - the same
+     - run 15, routed, with this grid in place of its own
+     - sign-off's ir check
+     - 0.87%
+     - 0.99%
+     - port 0 ``u_ram_high`` (VDD 0.87%), port 7 ``u_ram_low`` (VSS 0.76%)
+     - 0.73%, 0.99%
 
 The M9 pairs first started 1.9 um from the core's west edge and ended 6.7 um from its east
 edge, so port 7's ``u_ram_low`` stood wholly east of the last VSS strap and reached 1.03% on
 VSS while every other macro stayed under 0.71%. Centred, they leave 4.3 um at either edge, and
 the macros lie between 0.54% and 0.83% on both nets. The flow uses the centred grid.
+
+For a sign-off figure of this grid, run 15's routed database had its grid replaced by this
+one in an OpenROAD session, the cells, macros and signal wires staying where run 15 put them,
+and sign-off's ir check ran on it with its own workload power (``signoff run
+signoff/csirx.toml --only ir -D flow=DIR -D stage=6_final``). Its macros lie between 0.51% and
+0.87%, as estimated at placement. Its worst VSS node (0.99%) is a clock buffer of port 0's read
+clock in the row just below a FIFO macro. The macro grid's halo keeps the core's M5 straps
+0.54 um off the macro's lower edge, so the rail between that row and the halo is fed from the
+channel along M1 and M2, up to 5 um away. The placed database has no clock buffers yet, so the
+estimate does not show this.
 
 The drop per level inside port 7's ``u_ram_low``, as the largest current times resistance of
 one grid segment there (mV, VDD):

@@ -25,3 +25,4 @@ run,netlist,outline_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 16-eco-edit,commit 438b96c,273.5x136.6,ECO edits on the routed block (own extraction; changed nets estimated),4.1,0,6.1,,,,,,6
 16-eco-route-5,commit 438b96c,273.5x136.6,ECO detailed routing of 385 changed nets (532 then 7 M2 shorts after 46 iterations),,,,,7,,,,79
 16-eco-extracted,commit 438b96c,273.5x136.6,ECO block with the 7 shorts (own extraction; flow corners),27.9,0,-36.8,,7,,,,
+17-place,commit 438b96c,272.6x136.4,detailed placement,1.3,0.0,-12.5,,0,17172,46,19.4,35
