@@ -300,9 +300,10 @@ The macro grid puts five pairs of M5 straps over each register file, 1.5 um apar
 on its width, so they stand 1 um clear of the pin edge in either orientation. Each M4 stripe
 is fed five times along its length, and each strap meets every M6 strap that crosses the
 macro. The denser M7 straps then take the current up from M6 within 0.4 um of where it
-arrives. The macro grid has a halo of 1.08 um at the sides and 0.54 um above and below, the
-rows' halo, which keeps the core's rails and M5 straps out of the gaps between macros, where
-they would be left unconnected.
+arrives. The macro grid has a halo of 1.08 um at the sides, which keeps the core's rails and
+M5 straps out of the gaps between macros, where they would be left unconnected, and of 0.27 um
+above and below, so that the core's M5 straps still cross the rail of the first row beyond the
+rows' 0.54 um keep-out.
 
 The M7 straps run from die edge to die edge. pdngen trims a strap that ends at the core's edge
 back to its last via, which left the outermost V7 cut of every M7 strap 8 nm from the strap's
@@ -373,28 +374,36 @@ and via level inside each macro, which is how the drop per layer is read here.
      - 0.76%
      - port 0 ``u_ram_high`` (VDD), port 7 ``u_ram_low`` (VSS)
      - 0.40%, 0.50%
-   * - the same
+   * - the same, macro halo 0.54 um above and below
      - run 15, routed, with this grid in place of its own
      - sign-off's ir check
      - 0.87%
      - 0.99%
      - port 0 ``u_ram_high`` (VDD 0.87%), port 7 ``u_ram_low`` (VSS 0.76%)
      - 0.73%, 0.99%
+   * - the same, macro halo 0.27 um above and below
+     - run 15, routed, with this grid in place of its own
+     - sign-off's ir check
+     - 0.87%
+     - 0.76%
+     - port 0 ``u_ram_high`` (VDD), port 7 ``u_ram_low`` (VSS)
+     - 0.73%, 0.64%
 
 The M9 pairs first started 1.9 um from the core's west edge and ended 6.7 um from its east
 edge, so port 7's ``u_ram_low`` stood wholly east of the last VSS strap and reached 1.03% on
 VSS while every other macro stayed under 0.71%. Centred, they leave 4.3 um at either edge, and
 the macros lie between 0.54% and 0.83% on both nets. The flow uses the centred grid.
 
-For a sign-off figure of this grid, run 15's routed database had its grid replaced by this
-one in an OpenROAD session, the cells, macros and signal wires staying where run 15 put them,
-and sign-off's ir check ran on it with its own workload power (``signoff run
-signoff/csirx.toml --only ir -D flow=DIR -D stage=6_final``). Its macros lie between 0.51% and
-0.87%, as estimated at placement. Its worst VSS node (0.99%) is a clock buffer of port 0's read
-clock in the row just below a FIFO macro. The macro grid's halo keeps the core's M5 straps
-0.54 um off the macro's lower edge, so the rail between that row and the halo is fed from the
-channel along M1 and M2, up to 5 um away. The placed database has no clock buffers yet, so the
-estimate does not show this.
+For a sign-off figure of this grid, run 15's routed database had its grid replaced by this one
+in an OpenROAD session, the cells, macros and signal wires staying where run 15 put them, and
+sign-off's ir check ran on it with its own workload power (``signoff run signoff/csirx.toml
+--only ir -D flow=DIR -D stage=6_final``). Its macros lie between 0.51% and 0.87%, as estimated
+at placement. With the macro grid's halo at 0.54 um above and below, the rows' keep-out, the
+worst VSS node (0.99%) was a clock buffer of port 0's read clock in the row just below a FIFO
+macro: the core's M5 straps stopped short of that row's upper rail, which was then fed from the
+channel along M1 and M2, up to 5 um away. With the halo at one row the straps cross that rail,
+and both nets' worst nodes are macros again. The placed database has no clock buffers yet, so
+the estimate does not show this.
 
 The drop per level inside port 7's ``u_ram_low``, as the largest current times resistance of
 one grid segment there (mV, VDD):

@@ -57,8 +57,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Five pairs of M5 straps over each register file, 1.5 um apart and centred on its 8.36 um
 # width, cross every M4 supply stripe five times per net along its length and meet the core's
 # M6 straps. They stand 1 um clear of the pin edge, which faces east or west by orientation.
-define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeregfile_128x64} -voltage_domains CORE -halo {1.08 0.54 1.08 0.54} \
-    -orient {R0 MY}
+# The halo keeps the core's rails and M5 straps out of the gaps beside the macros, where they
+# would be left unconnected. It is one row above and below, half the rows' keep-out, so that
+# the core's M5 straps still cross the rail of the first row beyond it.
+define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeregfile_128x64} -voltage_domains CORE \
+    -halo {1.08 0.27 1.08 0.27} -orient {R0 MY}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.5 -offset 1.084 -number_of_straps 5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -85,9 +85,16 @@ left it, and the check ran on that with its own workload simulation (20 minutes,
     pending/drop/*  nothing fails under the pending row csirx:ir:drop/*: remove the row
 
 The macros lie between 0.51% and 0.87%, as estimated at placement. The worst VSS node is a
-clock buffer in the row just below a FIFO macro, whose upper rail has no M5 strap over it
-within the macro's width and halo and is fed from the channel along M1 and M2. The third item
-fails only because the pending list still holds the row for run 15's drop.
+clock buffer in the row just below a FIFO macro, whose upper rail had no M5 strap over it
+within the macro's width and halo and was fed from the channel along M1 and M2. The third item
+fails only because the pending list still holds the row for run 15's drop. With the macro
+grid's halo cut to one row above and below (0.27 um), the core's M5 straps cross that rail,
+and the same check gives::
+
+    drop/VDD  0.87071 % (at most 2), 6.09 mV at g_port[0].u_port_fifo/u_ram/u_ram_high (5.276, 25.248)
+    drop/VSS  0.76043 % (at most 2), 5.32 mV at g_port[7].u_port_fifo/u_ram/u_ram_low (270.316, 25.248)
+
+with the standard cells at 0.73% (VDD) and 0.64% (VSS). That halo is committed.
 
 M7 strap ends
 -------------
@@ -122,9 +129,11 @@ floorplan check then failed with 1,420 misses, one for each end of each M7 strap
     MISS: supply pin VSS has a shape on M7
 
 pdngen gives the supply pins a shape at every strap end on the die's edge. ``flow/pdn_post.tcl``
-now makes each supply pin again from its M9 shapes alone. With that step applied to the same
-placed database, the floorplan check passes and ``check_power_grid`` finds both nets
-connected; the floorplan stage was run again with it.
+now makes each supply pin again from its M9 shapes alone. With that step the floorplan and
+placement ran again (4 threads, 30 min 17 s, 2.8 GB), to the same figures, and the floorplan
+check passes. The one-row halo came last: with it the floorplan stage ran again and passed its
+checks, and the placed database with its grid replaced by that one passes the floorplan check
+and ``check_power_grid`` and gives the same drop estimate (VDD 0.83%).
 
 Run times
 ---------
@@ -158,6 +167,4 @@ Run times
      - 1.8 GB
 
 What was not run: routing of the new floorplan, sign-off's ir check on it, and the deck on the
-whole die. The rows just below and above each macro have one rail that no M5 strap reaches
-within the macro's width; a clock buffer there set the worst VSS figure above, and a smaller
-halo in y for the macro grid would give those rails their own vias.
+whole die.
