@@ -51,7 +51,7 @@ Floorplan, power grid and clocking), so it follows the outline. P is the tile pi
 the middle band is the strip between the top of the FIFO macros and the bottom of the context
 macros. Figures are in the core, from its lower left corner, for the outline of 631 sites a
 tile by 505 rows (core 272.592 x 136.35 um, P = 34.074 um), with the macros at the heights
-that the floorplan gives them (FIFO macros 10.26 to 38.26 um, context macros 51.3 to 84.9 um).
+that the floorplan gives them (FIFO macros 9.72 to 37.72 um, context macros 50.76 to 84.36 um).
 
 .. list-table::
    :header-rows: 1
@@ -66,16 +66,16 @@ that the floorplan gives them (FIFO macros 10.26 to 38.26 um, context macros 51.
      - in the channel between the tile's two FIFO macros, each data register in the free
        slot nearest its ``rdata_out`` pin and the others at the channel's centre at the top
        of the pin column
-     - channel x = nP + 9.45 to (n + 1)P - 9.45, pins 10.37 to 16.42 um high
+     - channel x = nP + 9.45 to (n + 1)P - 9.45, pins 9.83 to 15.88 um high
    * - G4 merge station, half h
      - ``u_read_merge/g_half[h].station_*`` (139)
      - within 10 um of the point midway between the channel centres of tiles 4h and 4h + 3,
        at the middle of the middle band
-     - (68.15, 44.78) and (204.44, 44.78)
+     - (68.15, 44.24) and (204.44, 44.24)
    * - E0 engine input
      - ``u_engine/head[127:0]``
      - within 10 um of the core's centre line at the middle of the middle band
-     - (136.30, 44.78)
+     - (136.30, 44.24)
    * - E8 output port register
      - ``u_engine/u_out_stage/m_axis_*`` (323)
      - in the top 16 rows, each in the free slot nearest its pins
@@ -83,11 +83,11 @@ that the floorplan gives them (FIFO macros 10.26 to 38.26 um, context macros 51.
    * - arbiter
      - ``u_arbiter`` registers
      - not fixed, but within one tile pitch of the centre line and below the context macros
-     - x 102.2 to 170.4 um, below 51.3 um
+     - x 102.2 to 170.4 um, below 50.76 um
    * - E7 output entries
      - ``u_engine/u_out_stage/entry``
      - not fixed, but in the north band above the context macros
-     - above 84.9 um
+     - above 84.36 um
 
 The reasons, station by station:
 

@@ -19,7 +19,7 @@ repair buffers and the clock trees. ``make synth`` prints the result of this rul
 cell counts in ``build/flow/cells_by_unit.txt``, so the outline can be fixed at RTL freeze
 from the frozen netlist.
 
-The first committed version of the full RTL gave these figures:
+The frozen RTL gives these figures (``build/flow/cells_by_unit.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -27,30 +27,31 @@ The first committed version of the full RTL gave these figures:
    * - Item
      - Value
    * - standard cells
-     - 79,916 (15,676 flops)
+     - 78,358 (15,690 flops)
    * - cell area as synthesized
-     - 10,595 um2
+     - 10,461 um2
    * - cell area with scan flops
-     - 11,734 um2
+     - 11,600 um2
    * - with 12% for repair and clock trees
-     - 13,142 um2
+     - 12,992 um2
    * - taps (0.35% of the core)
-     - 131 um2
+     - 130 um2
    * - macros (16 of 8.36 x 28 um, 6 of 8.36 x 33.6 um)
      - 5,431 um2
    * - core at 50%
-     - 37,408 um2
-   * - core outline, 8 x 633 sites by 506 rows
-     - 273.46 x 136.62 um
+     - 37,106 um2
+   * - core outline, 8 x 631 sites by 505 rows
+     - 272.592 x 136.35 um
    * - die outline, 1.08 um margin
-     - 275.62 x 138.78 um
+     - 274.752 x 138.51 um (38,056 um2)
 
-The core width is a whole number of sites in each of the eight port tiles (633 sites of
+The core width is a whole number of sites in each of the eight port tiles (631 sites of
 0.054 um), and the height a whole number of 0.27 um rows. ``TILE_SITES`` and ``CORE_ROWS`` in
-``flow/config.mk`` set both. The plan started from 248.4 x 124.2 um (575 sites, 460 rows),
-which assumed 50,000 cells. The netlist has 80,000, and an earlier version with 108,000 filled
-the small outline to 68% before placement, so the flow now uses the outline above. The run records give
-the cell counts per unit and the placements in both outlines.
+``flow/config.mk`` set both, and the floorplan check holds the database to them. The plan
+started from 248.4 x 124.2 um (575 sites, 460 rows), which assumed 50,000 cells. The first
+committed RTL, with 80,000 cells, had a core of 633 sites by 506 rows (273.46 x 136.62 um),
+which the runs up to run 16 used. The outline above was frozen with the RTL and is the one the
+die-area goal of the limits holds.
 
 Regions
 -------
@@ -64,18 +65,18 @@ Coordinates are in the core, from its lower left corner.
      - Place
      - Contents
    * - byte strip
-     - y 0 to 10.26 um, full width
+     - y 0 to 9.72 um, full width
      - lane alignment and beat packing of each port, under its own pins
    * - port tiles
-     - y 10.26 to 38.26 um, tile n at x n x 34.18 um
+     - y 9.72 to 37.72 um, tile n at x n x 34.074 um
      - the tile's two FIFO macros at its boundaries, the write side and tag flops, the
        core-side read station in the channel between the macros
    * - middle
-     - y 38.26 to 84.9 um
+     - y 37.72 to 84.36 um
      - read merge and arbiter at the centre, header and CRC, the context macros in one row
-       (y 51.3 to 84.9 um), the context pipeline
+       (y 50.76 to 84.36 um), the context pipeline
    * - north band
-     - y 84.9 um to the top
+     - y 84.36 um to the top
      - unpacker and packer by pixel lane, the output stage along the north edge
    * - west
      - beside the west pins
@@ -87,30 +88,32 @@ connections pull it.
 Port tiles and FIFO macros
 --------------------------
 
-Each tile is one eighth of the core, 34.18 um. Its two ``fakeregfile_64x64`` macros stand at
-the tile's boundaries, 10.26 um (38 rows) above the core's south edge. The west one is flipped
+Each tile is one eighth of the core, 34.074 um. Its two ``fakeregfile_64x64`` macros stand at
+the tile's boundaries, 9.72 um (36 rows) above the core's south edge. The west one is flipped
 (FN) so that its pins, all on one side in M4, face east, and the east one stands in N with its
-pins facing west. Both face the tile's own channel, and each macro's back is against the
-neighbouring tile's macro, with no halo between them. The macro width of 8.36 um is not a
-whole number of sites, so the east macro's origin is rounded down to the site grid, which
-leaves 0.01 um between the two backs. Before detailed routing, a macro whose pin column lies
-within 14 nm of an M5 track moves away from its back by up to 38 nm, until the column lies
-midway between two tracks; the router found no way to such pins (run 13). In the same step
-every register file moves 12 nm down, so that its pins' centres lie on M4 tracks: on the rows
-they lie midway between two, and the router left ``rdata_out[47]`` of two FIFO macros
-unconnected (run 13, the 48-net trials). The 12 nm come out of the 0.54 um keep-out below the
-macro. The floorplan script does not yet place the macros so, which would make that step a
-no-op.
+pins facing west. Both face the tile's own channel. The backs of neighbouring tiles' macros
+stand 0.44 um apart, inside both halos, so no row runs between them.
 
-The channel between the macros is 34.18 - 8.36 - 8.37 = 17.45 um. A halo of 1.08 um (20
-sites) on each pin side keeps cells off the pin edge, which leaves 15.29 um of rows in the
-channel. The M5 straps stand 5.4 um apart, so at least two strap pairs cross every channel
-row, and the rails beside the halo are fed like any other. A halo of 0.54 um (two rows) lies
-above and below each macro. The script finds each macro's port through the byte clock on its
-``wclk`` pin, and the one that sorts first by name takes the west position (``u_ram_high``,
-bits 127 to 64, then ``u_ram_low``).
+The register files' pins are 24 nm squares on M4, 48 nm apart along the pin edge. The router
+needs each pin's centre on an M4 track and the pin column clear of the M5 tracks: in run 13
+it left pins between two M4 tracks unconnected and found no way to columns within 8 nm of an
+M5 track. The M4 and M5 tracks (48 nm) meet the rows only every 8 rows and the sites every 8
+sites. ``flow/macros.tcl`` therefore puts each macro on the nearest row whose M4 tracks pass
+through its pin centres, and moves it up to 7 sites into its channel, to the column farthest
+from an M5 track. For the FIFO macros that is row 36, two rows below the 10.26 um of the plan,
+and for the context macros row 188. Every pin column then lies 22 nm (FN) or 24 nm (N) from
+the nearest M5 track, the most that the site grid allows, and the routing stage's move onto the
+tracks (``flow/route_pre.tcl``) finds nothing to move. The floorplan check holds every pin of
+every macro to this and names a macro whose pins are off the tracks.
 
-The strip of 10.26 um under the macros holds the byte-side logic of about 1,300 cells a port,
+The channel between the macros is 16.97 um. A halo of 1.08 um (20 sites) on each pin side
+keeps cells off the pin edge, which leaves 14.81 um of rows in the channel. The M5 straps stand
+5.4 um apart, so at least two strap pairs cross every channel row, and the rails beside the halo
+are fed like any other. A halo of 0.54 um (two rows) lies above and below each macro. The script
+finds each macro's port through the byte clock on its ``wclk`` pin, and the one that sorts first
+by name takes the west position (``u_ram_high``, bits 127 to 64, then ``u_ram_low``).
+
+The strip of 9.72 um under the macros holds the byte-side logic of about 1,300 cells a port,
 close to the port's 50 pins.
 
 Context macros
@@ -118,8 +121,8 @@ Context macros
 
 The six ``fakeregfile_128x64`` macros stand in one row in the middle of the core, as three
 facing pairs centred at a quarter, a half and three quarters of the width. In each pair the
-west macro is flipped (FN) and the east one stands in N, so both face a channel of 20.52 um
-(380 sites) between them. Group A of the context (packet state and residue, ``u_merge_ram``
+west macro is flipped (FN) and the east one stands in N, so both face a channel of 19.99 um
+between them (20.52 um, 380 sites, before each moves onto the tracks). Group A of the context (packet state and residue, ``u_merge_ram``
 and ``u_unpack_ram`` in ``csirx_ctx_store``) takes the centre pair, next to the merge stage.
 Group B (the partial output word, ``g_word_ram[0]`` to ``[3]``) takes the outer pairs, words
 0 and 1 to the west and 2 and 3 to the east. The script tells the groups apart by structure:
@@ -136,11 +139,11 @@ same 1.08 um and 0.54 um halos apply.
    * - FIFO, ``fakeregfile_64x64``
      - FN west, N east
      - 16
-     - tile boundaries, y 10.26 um
+     - tile boundaries, y 9.72 um
    * - context, ``fakeregfile_128x64``
      - FN west, N east
      - 6
-     - pairs at W/4, W/2, 3W/4, y 51.3 um
+     - pairs at W/4, W/2, 3W/4, y 50.76 um
 
 Rows and taps
 -------------
@@ -148,8 +151,8 @@ Rows and taps
 The tap script cuts the rows around each macro by its halo and puts the kit's tap cell at both
 ends of every row segment (it doubles as the end cap) and every 25 um in between. The sign-off
 rule is 30 um along both wells, and the script checks every row against 25 um before the flow
-goes on. The channel rows are 15.29 um long, so their end taps alone cover them. At this
-outline the script places 2,524 end caps and 1,635 taps (121 um2).
+goes on. The channel rows are 14.81 um long, so their end taps alone cover them. At this
+outline the script places 2,522 end caps and 1,630 taps (121 um2).
 
 Pins
 ----
@@ -203,13 +206,15 @@ the 0.032 um spacing to the chip's wire.
 ASAP7's M7 end-of-line rule (0.03 um beyond a line end narrower than 0.0375 um, over a window
 0.04 um to each side) reaches the neighbouring track. Every free track is next to a reserved
 one, so each of our M7 line ends faces the chip's wire. The router sees the obstructions as
-metal and has to keep its line ends legal against them, and the ends of the M7 power straps
-at the core's edge face them too. How much M7 this costs is seen at routing.
+metal and has to keep its line ends legal against them. The M7 power straps run to the die's
+edges, so none of their ends faces a reserved track inside the block. How much M7 this costs
+is seen at routing.
 
 Power grid
 ----------
 
-The grid runs from the M1 and M2 rails up to M9, whose straps are the block's supply pins.
+The grid runs from the M1 and M2 rails up to M9, whose straps are the block's supply pins. The
+register files draw most of the current, so they get straps of their own.
 
 .. list-table::
    :header-rows: 1
@@ -226,12 +231,18 @@ The grid runs from the M1 and M2 rails up to M9, whose straps are the block's su
      - one row
      - 0.54
      - cell rails
-   * - M5
+   * - M5, core
      - vertical
      - 0.12
      - 0.072
      - 5.4
-     - rails to M6, and the macros' M4 supply stripes
+     - rails to M6
+   * - M5, register files
+     - vertical
+     - 0.12
+     - 0.072
+     - 1.5, five pairs a macro
+     - the macros' M4 supply stripes to M6
    * - M6
      - horizontal
      - 0.288
@@ -242,8 +253,9 @@ The grid runs from the M1 and M2 rails up to M9, whose straps are the block's su
      - vertical
      - 0.032
      - 0.032
-     - 5.376
-     - via landings between M6 and M8, VSS and VDD on the two free tracks of one triple
+     - 0.768
+     - via landings between M6 and M8, VSS and VDD on the two free tracks of every fourth
+       triple, from the die's south edge to its north edge
    * - M8
      - horizontal
      - 0.288
@@ -254,45 +266,184 @@ The grid runs from the M1 and M2 rails up to M9, whose straps are the block's su
      - vertical
      - 1.6
      - 1.6
-     - 10.8
+     - 10.8, 25 pairs centred on the core
      - upper mesh and block pins
 
-The M7 straps are the awkward layer: they must fit between two reserved tracks, so they are
-one minimum wire wide and carry 12.5 ohm per um. We avoid running current along them. M8 lies
-exactly over M6, strap for strap, so the V6 and V7 cuts of each crossing sit on the same spot
-of an M7 strap, and the M7 strap between them is only the cut's landing. With 51 M7 straps per
-net across the core and 26 M6 straps per net, there are about 1,300 stacked crossings per net.
+The M7 straps must fit between two reserved tracks, so they are one minimum wire wide and
+carry 12.5 ohm per um. We avoid running current along them. M8 lies exactly over M6, strap for
+strap, so the V6 and V7 cuts of each crossing sit on the same spot of an M7 strap, and the M7
+strap between them is only the cut's landing. With 355 M7 straps per net across the core and
+26 M6 straps per net, there are about 9,200 stacked crossings per net, one every 0.768 um
+along each M6 strap. The straps take a quarter of the free M7 tracks. The router used 138 um
+of M7 for signals in run 13.
 
-For a first budget we take 160 mA per net at 0.7 V, about 1.3 times the sum of the macros at
-the specification's 39 mW, 16 mW of logic at 10% input activity on the placed netlist, and
-30 mW allowed for the clock trees. The workload's activity replaces this estimate once the
-bench runs on the netlist. The drop then stays below 1%:
+Via cut pitches are set above M6, where pdngen's defaults break the kit's spacing: 0.34 by
+0.08 um between M6 and M7, 0.08 um between M7 and M8, and 0.114 um between M8 and M9. The
+platform gives M8 and M9 no resistance, so the flow sets the extraction rules' values before
+its own grid checks. The reserved-track obstructions are added after pdngen, because pdngen
+refuses a via next to an obstruction on M7, although the merged strap meets spacing.
+
+Register files
+~~~~~~~~~~~~~~
+
+A register file's supply pins are M4 stripes across its 8.36 um width, 1.536 um apart for each
+net (18 a net on a FIFO macro). At the workload's power a FIFO macro draws 5.5 mW and a context
+macro 8.7 mW, the Liberty's power plus the specification's estimates of 1.5 and 2.5 mW, which
+is 7.9 and 12.4 mA from an area of 234 and 281 um2. The standard cells draw about 1.4 uA per
+um2. Fed only where a core M5 strap happened to cross it, each macro's centre was the worst
+node of its area in run 15 (VDD 2.57% at port 7's ``u_ram_low``, VSS 2.27%, standard cells
+under 0.9%). Read per layer inside that macro (the table at the end of this section), most of
+its 18 mV lay in the macro's own feed, the M4 stripes, their V4 cuts and the M5 straps, and
+the rest in M6 and M8, which carried the current sideways to the few V6 and V7 stacks.
+
+The macro grid puts five pairs of M5 straps over each register file, 1.5 um apart and centred
+on its width, so they stand 1 um clear of the pin edge in either orientation. Each M4 stripe
+is fed five times along its length, and each strap meets every M6 strap that crosses the
+macro. The denser M7 straps then take the current up from M6 within 0.4 um of where it
+arrives. The macro grid has a halo of 1.08 um at the sides, which keeps the core's rails and
+M5 straps out of the gaps between macros, where they would be left unconnected, and of 0.27 um
+above and below, so that the core's M5 straps still cross the rail of the first row beyond the
+rows' 0.54 um keep-out.
+
+The M7 straps run from die edge to die edge. pdngen trims a strap that ends at the core's edge
+back to its last via, which left the outermost V7 cut of every M7 strap 8 nm from the strap's
+end, where the deck asks for 11 nm on two opposite sides (V7.M7.EN.1, 46 markers in run 15's
+sampled windows). A strap extended to the die boundary is not trimmed, and its outermost cut
+lies 1.46 um inside its end. pdngen also gives each supply pin a shape at every strap end on
+the die's edge, so ``flow/pdn_post.tcl`` makes each supply pin again from its M9 shapes alone
+(the floorplan check found 1,420 M7 pin shapes before that). The kit's deck, run on the M6 to
+M8 layers of the grid in two bands of 275 x 10 um along the south and north edges, found 102
+V7.M7.EN.1 markers in each band with the old grid and none with this one. Around the macros of
+tile 0, on M4 to M8, the new grid adds no rule class that the old one did not have
+(V4.M5.AUX.2, V5.M6.AUX.2, V7.M8.AUX.2, M8.S.6 and M8.S.8, which stock blocks break too).
+
+Judging the drop before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ir check cannot judge a placed database: its power check extracts the routed nets
+first and stops with "extraction found no routed net" (``signoff run signoff/csirx.toml --only
+ir -D stage=3_place``). ``scripts/grid_drop.tcl`` therefore runs OpenROAD's
+``analyze_power_grid`` on a placed database, one net a session. Like sign-off's ir check it
+takes the kit's sheet and cut resistances, feeds the net over its M9 pins and gives each macro
+the specification's power on top of its Liberty power. The instance power comes from a sign-off
+power run (run 15's ``power/instances.tsv``). On run 15's routed database these inputs give
+sign-off's figure exactly (VDD 2.57%, 18 mV at port 7's ``u_ram_low``). A placed database lacks
+the clock trees, hold buffers and fill, so the script scales the placed cells' power up to the
+workload's total (by 1.73). The macros' drop, which sets the worst node, is then comparable
+with sign-off's. The standard cells draw the workload's total current, but spread as the placed
+cells lie rather than as the routed block's, so their figure is a guide only. The script also
+writes the grid's resistor network and the current in each segment, and
+``scripts/grid_levels.py`` reads from them the largest drop across one segment on each metal
+and via level inside each macro, which is how the drop per layer is read here.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Estimate
-   * - M9, fed along its full length as block pins
-     - under 0.1 mV
-   * - M8 between M9 straps (1.2 ohm/um, 5.4 um band)
-     - 0.4 mV
-   * - V7 and V6 stacks, three cuts each, 0.12 mA a stack
-     - 0.7 mV
-   * - M6 between M7 straps, and M5 between M6 straps
-     - 0.5 mV
-   * - M2 to M5 via stacks and the rails
-     - 0.8 mV
-   * - total
-     - about 3 mV, 0.4%
+   * - Grid
+     - Database
+     - How
+     - VDD
+     - VSS
+     - Worst macro
+     - Standard cells (VDD, VSS)
+   * - core M5 straps only, M7 every 28th triple
+     - run 15, routed
+     - sign-off's ir check
+     - 2.57%
+     - 2.27%
+     - port 7 ``u_ram_low``
+     - under 0.9%
+   * - core M5 straps only, M7 every 28th triple
+     - run 19, placed
+     - ``grid_drop.tcl``
+     - 2.19%
+     - 1.97%
+     - port 5 ``u_ram_high`` (VDD), ``u_unpack_ram`` (VSS)
+     - 0.88%, 0.94%
+   * - macro grid, M7 every fourth triple, M9 as before
+     - run 19, placed
+     - ``grid_drop.tcl``
+     - 0.70%
+     - 1.03%
+     - port 7 ``u_ram_low``
+     - 0.40%, 0.51%
+   * - the same with M9 centred on the core
+     - run 19, placed
+     - ``grid_drop.tcl``
+     - 0.83%
+     - 0.76%
+     - port 0 ``u_ram_high`` (VDD), port 7 ``u_ram_low`` (VSS)
+     - 0.40%, 0.50%
+   * - the same, macro halo 0.54 um above and below
+     - run 15, routed, with this grid in place of its own
+     - sign-off's ir check
+     - 0.87%
+     - 0.99%
+     - port 0 ``u_ram_high`` (VDD 0.87%), port 7 ``u_ram_low`` (VSS 0.76%)
+     - 0.73%, 0.99%
+   * - the same, macro halo 0.27 um above and below
+     - run 15, routed, with this grid in place of its own
+     - sign-off's ir check
+     - 0.87%
+     - 0.76%
+     - port 0 ``u_ram_high`` (VDD), port 7 ``u_ram_low`` (VSS)
+     - 0.73%, 0.64%
 
-Via cut pitches are set above M6, where pdngen's defaults break the kit's spacing: 0.34 by
-0.08 um between M6 and M7, 0.08 um between M7 and M8, and 0.114 um between M8 and M9. The
-macro grid adds only the M4 to M5 vias where the core's M5 straps cross the macros' M4
-stripes. The platform gives M8 and M9 no resistance, so the flow sets the extraction rules'
-values before its own grid checks. The reserved-track obstructions are added after pdngen,
-because pdngen refuses a via next to an obstruction on M7, although the merged strap meets
-spacing.
+The M9 pairs first started 1.9 um from the core's west edge and ended 6.7 um from its east
+edge, so port 7's ``u_ram_low`` stood wholly east of the last VSS strap and reached 1.03% on
+VSS while every other macro stayed under 0.71%. Centred, they leave 4.3 um at either edge, and
+the macros lie between 0.54% and 0.83% on both nets. The flow uses the centred grid.
+
+For a sign-off figure of this grid, run 15's routed database had its grid replaced by this one
+in an OpenROAD session, the cells, macros and signal wires staying where run 15 put them, and
+sign-off's ir check ran on it with its own workload power (``signoff run signoff/csirx.toml
+--only ir -D flow=DIR -D stage=6_final``). Its macros lie between 0.51% and 0.87%, as estimated
+at placement. With the macro grid's halo at 0.54 um above and below, the rows' keep-out, the
+worst VSS node (0.99%) was a clock buffer of port 0's read clock in the row just below a FIFO
+macro: the core's M5 straps stopped short of that row's upper rail, which was then fed from the
+channel along M1 and M2, up to 5 um away. With the halo at one row the straps cross that rail,
+and both nets' worst nodes are macros again. The placed database has no clock buffers yet, so
+the estimate does not show this.
+
+The drop per level inside port 7's ``u_ram_low``, as the largest current times resistance of
+one grid segment there (mV, VDD):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - V8
+     - M8
+     - V7
+     - M7
+     - V6
+     - M6
+     - V5
+     - M5
+     - V4
+     - M4
+   * - run 15, routed, old grid
+     - 0.5
+     - 3.4
+     - 1.5
+     - 2.2
+     - 2.1
+     - 3.3
+     - 1.0
+     - 5.2
+     - 4.1
+     - 4.5
+   * - run 19, placed, macro grid and centred M9
+     - 0.4
+     - 0.5
+     - 0.5
+     - 1.4
+     - 0.7
+     - 0.3
+     - 0.4
+     - 0.9
+     - 1.4
+     - 1.4
 
 Clocks
 ------
@@ -411,9 +562,13 @@ The flow stops with an error when:
   grid (fixed instances only) and after detailed placement (every instance);
 - a row has a site more than 25 um from a tap, or a flop is left without its scan twin.
 
-``scripts/check_floorplan.tcl`` then holds the placed database to this document: utilization
-between 40% and 65%, no cell within a macro's halo, pins on their edges in order at one pitch,
-macros in N or FN at their places, supply pins only on M9, no signal on M8 or M9, an
+``scripts/check_floorplan.tcl`` then holds the placed database to this document: the core of
+``TILE_SITES`` and ``CORE_ROWS``, utilization between 40% and 65%, no cell within a macro's
+halo, pins on their edges in order at one pitch, macros in N or FN at their places, every
+macro pin's centre on an M4 track and every pin column at least 14 nm from an M5 track, supply
+pins only on M9, no signal on M8 or M9, an
 obstruction on every reserved track and no supply shape or via on one, every flop but the
 reset synchronizers' a scan flop with SE driven from ``scan_en``, every clock gate's SE too,
-and SLVT on at most 32% of the standard cells. It exits with 1 on any miss.
+and SLVT on at most 32% of the standard cells. It exits with 1 on any miss. On the placed
+database with one FIFO macro moved 12 nm down (``tests/cases/macro_off_track.tcl``) it fails
+with ``MISS: g_port\[3\].u_port_fifo/u_ram/u_ram_low has 208 pins off the M4 tracks``.
