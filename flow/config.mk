@@ -71,6 +71,11 @@ export POST_PDN_TCL = flow/pdn_post.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 10
+# Slew and capacitance are repaired with margin (percent), since nets repaired to the limit on
+# estimates ended over it on extraction (run 15), and a placement trial still read 321 ps
+# against the 320 ps limit on two register-block pins.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
 export POST_RESIZE_TCL = flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_post.tcl
 
