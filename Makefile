@@ -3,7 +3,7 @@ SHELL := /bin/bash
 SIGNOFF_CFG := signoff/csirx.toml
 NUM_CORES ?= 8
 
-.PHONY: all ci lock bench mutants xcheck check-lanes early check-floorplan clean signoff scan-flush \
+.PHONY: all ci lock bench mutants xcheck check-lanes early check-floorplan check-floorplan-broken clean signoff scan-flush \
 	scan-flush-broken check-routed check-routed-broken bus-report
 all: final
 
@@ -35,6 +35,15 @@ early: $(FLOW_PLACED)
 # the placed design against the floorplan and scan targets
 check-floorplan: $(FLOW_PLACED)
 	CHECK_ODB=$(FLOW_PLACED) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+# the placed design with one register file moved 12 nm off the M4 tracks (tests/cases), which
+# check-floorplan must fail with that macro named
+check-floorplan-broken: $(FLOW_PLACED)
+	PLANT_IN=$(FLOW_PLACED) PLANT_OUT=build/check_floorplan_broken.odb \
+		openroad -exit -no_init tests/cases/macro_off_track.tcl
+	! CHECK_ODB=build/check_floorplan_broken.odb openroad -exit -no_init -threads 4 \
+		scripts/check_floorplan.tcl > build/check_floorplan_broken.out 2>&1
+	grep "MISS: g_port.*u_ram_low has .* pins off the M4 tracks" build/check_floorplan_broken.out
 
 # everything that CI runs, with a closing count
 ci:

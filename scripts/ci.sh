@@ -32,6 +32,7 @@ step lanes make -s check-lanes
 step place make -s place NUM_CORES=8
 step early make -s early
 step floorplan make -s check-floorplan
+step floorplan-broken make -s check-floorplan-broken
 
 wait "$function_pid"
 cat "$log/function.out"
