@@ -161,3 +161,65 @@ Second review
      - ``stopped_clock`` from three random starts and from all ones (Verilator
        ``+verilator+rand+reset``), run by hand as listed in the run records; the
        sign-off gate-level check repeats it on the netlists
+
+Review of the engine as built
+-----------------------------
+
+The built engine departs from the plan in three ways (context read at E0, packet state per
+port in flops, no burst-deep buffer below 16 lanes), and a third review of those departures
+found four faults. The bench sees only the block's ports, because sign-off refuses a bench
+that reaches into the design, and the flat netlists keep no internal names. So the per-event
+latency is measured by the RTL's own counter (``PERF_LATENCY``, the largest grant and engine
+latency of any event, with only events after ``m_axis_tready`` was low left out), which the
+bench reads after each directed sequence and holds to the bounds of 6 and 9 cycles, and the
+bench also checks the spacing of output words at the ports against what those bounds allow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A line end that makes two output words takes a second slot, and two such slots stall
+       the next port's beat in the input buffer: its word came out 10 cycles after E0
+       (bound 9). ``PERF_LATENCY`` dropped every event near an internal hold, so neither
+       latency figure saw it.
+     - high
+     - A tile leaves one read slot empty after the last beat of every packet longer than one
+       beat, and the arbiter delays its next grant by one cycle after a burst that ends so,
+       so the empty slot reaches the merge stage when the second output slot needs it.
+       ``PERF_LATENCY`` leaves out only events with ``m_axis_tready`` low in the 16 cycles
+       before.
+     - ``directed`` (the review's three-port case, a frame end after a two-word line end,
+       one-beat two-word line ends behind a burst's line end, ``PERF_LATENCY`` read after
+       each); ``workload`` figures from ``PERF_LATENCY``
+   * - E2
+     - Under line sync a line spans interleaved packets of several channels, and a
+       per-port data type and CRC flag would send VC0's held word with VC1's type and no
+       error flag.
+     - medium
+     - Not reproduced: the line's data type is kept per context in group A and the error
+       flag per context in group B; the specification had said "per port" and now says
+       where each is kept.
+     - ``directed`` (line sync on VC0 and VC1 of one port, interleaved, a bad CRC on VC0,
+       every output word's type and error flag against the model)
+   * - E3
+     - At 12 pixel lanes, residue passes fill the two-entry input buffer while another port's
+       grant is in flight, and its first beat reaches E0 at grant + 7 (bound 6).
+     - low
+     - ``PIXEL_LANES`` other than 16 is refused at elaboration, and the specification states
+       that 16 is the only built value.
+     - ``make check-lanes`` (12 refused, 16 elaborated; seen to fail with the guard removed)
+   * - E4
+     - Frame-boundary headers FE VC0, FE VC1, FS VC0, FS VC1, each with one corrected bit
+       outside the channel bits, were each replayed, and the next port's first beat reached
+       E0 at grant + 9 (bound 6).
+     - low
+     - A header is replayed only when the correction changed a channel bit, or the type or
+       word count of a long packet; short-packet headers never replay.
+     - ``directed`` (corrected bits in data-type, word-count and ECC bits of those headers,
+       and the same burst with clean headers)
