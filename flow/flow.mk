@@ -45,13 +45,12 @@ FLOW_COMMON = $(FLOW_CONFIG) flow/csirx_flow.sdc flow/csirx_func.sdc flow/csirx_
 FLOW_SYNTH_INPUTS = design.json $(FLOW_RTL) $(FLOW_COMMON) flow/synth_canonicalize.tcl flow/cells_by_unit.py
 FLOW_FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/pins.tcl flow/floorplan_post.tcl flow/macros.tcl \
 	flow/macro_check.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_post.tcl flow/reserved_tracks.tcl flow/scan_swap.tcl
-FLOW_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) flow/scan_stitch.tcl flow/place_repair.tcl flow/place_post.tcl flow/layout_image.tcl
+FLOW_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) flow/stations.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_post.tcl flow/layout_image.tcl
 FLOW_CTS_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) flow/cts_pre.tcl flow/cts_post.tcl
-FLOW_GRT_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) $(FLOW_CONFIG_ROUTE)
+FLOW_GRT_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) $(FLOW_CONFIG_ROUTE) flow/grt_pre.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) $(FLOW_CONFIG_ROUTE) $(FLOW_CONFIG_DRT) flow/route_pre.tcl
-FLOW_ECO_INPUTS = $(FLOW_ROUTE_INPUTS) flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_splice.py \
-	flow/eco_finish.tcl scripts/wire_shapes.tcl
-FLOW_FINAL_INPUTS = $(FLOW_ROUTE_INPUTS) flow/final_pre.tcl
+FLOW_ECO_INPUTS = $(FLOW_ROUTE_INPUTS) flow/eco.tcl flow/eco_common.tcl flow/grt_pre.tcl
+FLOW_FINAL_INPUTS = $(FLOW_ECO_INPUTS) flow/final_pre.tcl
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
 # so make compares content rather than dates.
@@ -125,24 +124,19 @@ $(FLOW_ROUTED): $(FLOW_GRT) $(FLOW_WORK)/route.stamp
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
 	$(ORFS_DRT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The change on the routed block: eco.tcl edits, places and writes a DEF and guides of the
-# changed nets, eco_route.tcl routes those nets, eco_splice.py puts their wiring into the
-# edited DEF, and eco_finish.tcl fills and writes 5_4_eco.odb. The stage is not yet part of
-# the chain to GDS: its detailed routing has not yet ended clean (run 16), so the final stage
-# still reads 5_route.odb.
+# The change on the routed block: eco.tcl repairs on the block's own extraction and routes the
+# changed nets again in the same session, and the final stage reads its result.
 $(FLOW_ECO): $(FLOW_ROUTED) $(FLOW_WORK)/eco.stamp
-	rm -f $(FLOW_RESULTS)/5_4_*
+	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/6_*
 	$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
-	$(FLOW_SDC_BUILT) > $(FLOW_RESULTS)/5_4_eco_edit.sdc
-	$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route run
-	python3 flow/eco_splice.py $(FLOW_RESULTS)/5_4_eco_edit.def $(FLOW_RESULTS)/5_4_eco_routed.def \
-		$(FLOW_RESULTS)/5_4_eco_spliced.def
-	$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/eco_finish.tcl) RUN_LOG_NAME_STEM=5_4_eco_finish run
 	$(FLOW_SDC_BUILT) > $(FLOW_RESULTS)/5_4_eco.sdc
 
-$(FLOW_FINAL): $(FLOW_ROUTED) $(FLOW_WORK)/final.stamp
+# The stock final stage starts from a copy of 5_route.odb (6_1_fill, with no metal fill on this
+# platform); here it starts from the changed block.
+$(FLOW_FINAL): $(FLOW_ECO) $(FLOW_WORK)/final.stamp
 	rm -f $(FLOW_RESULTS)/6_*
-	$(ORFS_DRT) do-finish
+	cp $(FLOW_ECO) $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS_DRT) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 	$(ORFS_DRT) do-gds
 
 $(FLOW_GDS): $(FLOW_FINAL)
