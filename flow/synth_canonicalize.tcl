@@ -30,3 +30,9 @@ bmuxmap
 # four flops), and the register-by-register comparison with the RTL then matches neither it nor
 # the registers that read it (1,008 registers differed in a trial on the synthesized netlist).
 setattr -set fsm_encoding "\"none\"" w:*
+
+# Equal registers kept apart
+# At 16 lanes e2_end_follows equals e2_end_due, and synthesis merges the two. The comparison
+# with the RTL then finds no partner for e2_end_due and cannot prove the 17 registers that read
+# it (a trial on the synthesized netlist), so both flops are kept.
+setattr -set keep 1 w:e2_end_due w:e2_end_follows %u %ci1 t:*dff* %i

@@ -28,3 +28,6 @@ run,netlist,outline_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 17-place-stations-solid,commit 438b96c,273.5x136.6,detailed placement (bus stations fixed in solid blocks),-19.5,-308.1,-12.5,,,17143,46,19.6,38
 17-place-stations,commit 438b96c,273.5x136.6,detailed placement (bus stations fixed at every other slot),-16.1,-180.6,-12.4,,,17142,46,19.6,38
 19-place-macro-grid,commit 438b96c,272.6x136.4,detailed placement,1.3,0.0,-12.5,,0,17172,46,19.4,35
+18-place-P,commit 438b96c,273.5x136.6,detailed placement (trial P: every endpoint to a 10 ps margin),1.2,0,-12.5,,,,,,40
+18-cts-P,commit 438b96c,273.5x136.6,clock trees and repair (trial P; estimated wires),-1.8,-2.9,6.6,,,,,,
+18-grt-P,commit 438b96c,273.5x136.6,global routing and repair (trial P; layer adjustments),10.0,0,10.0,0,,,,,
