@@ -473,17 +473,31 @@ Clocks
 
 Each byte clock gets a small tree inside its own tile, and ``reg_clk`` one in the west. The
 ``clk_core`` tree is built from the north centre. The RTL has 870 clock gates in all, which
-the trees must balance against the free branches. The macro clock pins are taken off the tree
-before clock tree synthesis and joined to the register tree after it, so that they are clocked
-near the flops' latency rather than on a separate macro tree: ``flow/cts_pre.tcl`` records
-every clock pin with its clock net, and ``flow/cts_post.tcl`` connects each register file's
-clock pin to the leaf net of the nearest flop that shared its net before the tree. It does the
-same, with a warning, for any clock pin that the tree builder leaves open, which happened to
-one clock gate in a trial (run 12). The constraints are then read again with
-``::clock_tree_built`` set, so the port budgets follow the tree, before setup and hold repair.
+the trees must balance against the free branches. The tree builder takes the gates as macro
+sinks and holds every other branch back to match the deepest gated one, so the gates are
+prepared before the tree is built (``flow/cts_pre.tcl``). A gate with more than 200 registers
+is cloned into groups of about 150 nearby registers, each copy placed in the middle of its
+group, so that each gated branch is local to its registers (the engine's pipeline gate, with
+3,490 registers, becomes 24). Gates with more than 32 sinks are upsized from the synthesized
+``ICGx1`` to ``ICGx3``. The trees are built of SLVT buffers, and the gates are clustered four at
+most within 20 um, so that nearby gates see the same latency.
 
-As built (run 12), ``clk_core`` reaches its registers 370 to 500 ps after the pin at the slow
-corner, the byte clocks 210 to 285 ps. Every sensor-port input is timed from its byte clock at
+The macro clock pins are taken off the tree before clock tree synthesis and joined to the
+register tree after it, so that they are clocked near the flops' latency rather than on a
+separate macro tree: ``flow/cts_pre.tcl`` records every clock pin with its clock net, and
+``flow/cts_post.tcl`` gives each register file's clock pin a copy of the leaf buffer that
+drives the nearest flop which shared its net before the tree, placed beside the pin. It
+connects any clock pin that the tree builder leaves open to the leaf net of such a flop, with
+a warning, which happened to one clock gate in a trial (run 12). The constraints are then read
+again with ``::clock_tree_built`` set, so the port budgets follow the tree, before setup and
+hold repair.
+
+With the stock settings (runs 12 and 13), ``clk_core`` reached its registers 370 to 500 ps
+after the pin at the slow corner on the routed block, the byte clocks 210 to 285 ps. On a
+trial placement with the settings above, ``clk_core`` reaches them at 280 to 367 ps and the
+byte clocks at about 200 ps on estimated wires, against 347 to 519 ps and 228 to 247 ps for
+run 13's tree on the same estimate (run 18). The byte clocks' 96 gates a port are reached at
+120 to 150 ps and each adds about 70 ps, so their trees stay above the aim of 150 ps. Every sensor-port input is timed from its byte clock at
 the pin with a minimum input delay of 0, so each input needs about its byte tree's insertion
 delay of hold delay. The flow frees the kit's hold delay cells (HB1xp67 to HB4xp67) from the
 tree on for this; with buffers alone the hold repair did not converge. The clock gates are the RTL's
@@ -539,10 +553,13 @@ Sign-off uses two modes, each with its own file:
      - 1, 1 by case analysis
 
 The flow places and repairs with a third file, ``flow/csirx_flow.sdc``, which reads the
-functional constraints and then frees ``scan_en``. Shift paths into SI are then visible to
-hold repair after the chains are stitched, which the functional case analysis would hide.
-Because ``scan_en`` is constant in both sign-off modes, its own setup to the SE pins and the
-clock gates is not timed in the flow. OpenSTA's ``write_sdc`` drops derates, case analysis and
+functional constraints and then frees ``scan_en`` and ``scan_mode``. Shift paths into SI are
+then visible to hold repair after the chains are stitched, which the functional case analysis
+would hide, and ``scan_mode`` gets a port buffer and a buffer tree to its 26 loads from the
+placement's repair, which leaves a constant net alone. Because both are constant in both
+sign-off modes, ``scan_en``'s own setup to the SE pins and the clock gates and every path from
+``scan_mode`` are not timed in the flow. The scan inputs get their port buffers when the chains
+are stitched, since the stock port buffering runs before the chains exist. OpenSTA's ``write_sdc`` drops derates, case analysis and
 driving cells, so every stage reads this file itself rather than the copy that the stage
 before wrote. The files are written to be read again after clock tree synthesis with
 ``::clock_tree_built`` set, which gives the port budgets their reference pins.
