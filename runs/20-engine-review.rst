@@ -52,8 +52,8 @@ Synthesis and gate level
 ------------------------
 
 Synthesis of this version: 80,245 cells, 15,743 flops, 10,636 um2 of cells before scan (about 5 minutes). The read gap's select of 64 tag entries a tile
-accounts for about 1,900 of the cells added since commit 438b96c (78,358). The gatesim check
-passed 24 of 24 items in 763 s: all 12 runs from three random starts and from all ones, on the
+accounts for about 1,900 of the cells added since commit 438b96c (78,358). The gatesim check, on the synthesis one step before the settings of commit 66cd7c0 (only
+``e2_end_due`` kept apart), passed 24 of 24 items in 763 s: all 12 runs from three random starts and from all ones, on the
 synthesized netlist (the check's final view was the same synthesized database, since this RTL
 has no layout yet).
 

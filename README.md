@@ -21,8 +21,8 @@ the whole sign-off run 15 on it (`signoff run signoff/csirx.toml -j 5 --record`,
 the RTL (the engine review's findings E1 to E4), the outline, the power grid, placement, the
 clock trees, global routing and the ECO stage, and none of that has been routed yet: its
 figures are the bench, gate-level and rtl runs of this version (`make bench` on the RTL and
-bench of commit a0b8b78, signoff's gatesim and rtl checks on their synthesis with the settings
-of commit 66cd7c0, run 20) and the trials of runs 17 to 19 on run
+bench of commit a0b8b78, signoff's rtl check on their synthesis with the settings of commit
+66cd7c0 and its gatesim check on the synthesis one step before, run 20) and the trials of runs 17 to 19 on run
 13's netlist, which are no sign-off. Sign-off's timing is on its own extraction at SS, TT and
 FF, in both modes, with 5% OCV, the 10% macro derate and uncertainty; the register files have a
 typical view only, so paths through them are estimates.
