@@ -11,6 +11,22 @@ set_wire_rc -clock -layer M5
 # after the pin. Each gate with more than 200 sinks is split into groups of about 150 nearby
 # sinks, each driven by its own copy of the gate placed in the middle of its group, so that
 # each gated branch is local to its registers and as shallow as a free one.
+# Centre of each group of sinks {iterm x y}
+proc csirx_centres {members} {
+    set centres {}
+    foreach group_sinks $members {
+        set sx 0
+        set sy 0
+        foreach sink $group_sinks {
+            set sx [expr {$sx + [lindex $sink 1]}]
+            set sy [expr {$sy + [lindex $sink 2]}]
+        }
+        set size [expr {max(1, [llength $group_sinks])}]
+        lappend centres [list [expr {$sx / $size}] [expr {$sy / $size}]]
+    }
+    return $centres
+}
+
 set block [ord::get_db_block]
 set clone_limit 200
 set clone_group 150
@@ -58,17 +74,7 @@ foreach gate [$block getInsts] {
             }
             lset members $best [linsert [lindex $members $best] end $sink]
         }
-        set centres {}
-        foreach group_sinks $members {
-            set sx 0
-            set sy 0
-            foreach sink $group_sinks {
-                set sx [expr {$sx + [lindex $sink 1]}]
-                set sy [expr {$sy + [lindex $sink 2]}]
-            }
-            set size [expr {max(1, [llength $group_sinks])}]
-            lappend centres [list [expr {$sx / $size}] [expr {$sy / $size}]]
-        }
+        set centres [csirx_centres $members]
     }
 
     # Groups of equal size, so that the copies' trees are alike: each sink goes to the nearest
@@ -96,17 +102,7 @@ foreach gate [$block getInsts] {
         lset taken $sink_index 1
         lset members $index [linsert [lindex $members $index] end [lindex $sinks $sink_index]]
     }
-    set centres {}
-    foreach group_sinks $members {
-        set sx 0
-        set sy 0
-        foreach sink $group_sinks {
-            set sx [expr {$sx + [lindex $sink 1]}]
-            set sy [expr {$sy + [lindex $sink 2]}]
-        }
-        set size [expr {max(1, [llength $group_sinks])}]
-        lappend centres [list [expr {$sx / $size}] [expr {$sy / $size}]]
-    }
+    set centres [csirx_centres $members]
 
     # the first group stays on the gate, each other group gets a copy
     set index 0
