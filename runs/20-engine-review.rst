@@ -90,20 +90,19 @@ block.
 Mutants
 -------
 
-Not run on this version in full: with the directed run failing at the time, the mutants and
-coverage checks could not judge, and a trial without that run (at one job, outside the
-repository) caught 28 of 30 and 17 of 20 (bars 26 and 14). The survivor in the byte-side
-lane-count receiver is now caught by the directed run (a port's first burst 4 byte clocks
-after its reset, before ``PORT_CFG`` is sent again). For the others we have written
-arguments, not proofs (the tool's equivalence proof ran out of memory):
+``make mutants`` in a clean clone of commit 66cd7c0 (the CI run of this version): lock,
+design, bench (24 of 24), coverage (99.0% of lines, 1,210 of 1,222; 99.0% of branches, 568 of
+574) and mutants pass. 29 of 30 mutants are caught and 18 of 20 in control (bars 26 and 14),
+one of each proved equivalent by the tool (``port_first`` without its reset is no longer among
+the survivors). The survivor in the byte-side lane-count receiver of run 15 is now caught by the
+directed run (a port's first burst 4 byte clocks after its reset, before ``PORT_CFG`` is sent
+again). For the three that survive we have written arguments, not proofs:
 
-- ``port_first`` without its reset: it is read only together with ``m_axis_tvalid``, which is
-  reset, and it loads with every word.
-- the west merge station's ``station_port`` reset to 1: the station reloads at the first edge
-  after reset while ``station_valid`` is 0, and the engine uses ``in_port`` only with a valid
-  beat or as a read address whose data no valid beat uses.
-- ``~beat_sop`` stuck at 1 in ``skip_beat``: ``dropping`` is set only by a dropped beat that is
-  not its packet's last and cleared by that last beat, so a first beat never arrives while it
+- the west merge station's ``station_port`` reset to 1 (survivor 14): the station reloads at the
+  first edge after reset while ``station_valid`` is 0, and the engine uses ``in_port`` only with
+  a valid beat or as a read address whose data no valid beat uses.
+- ``~beat_sop`` stuck at 1 in ``skip_beat`` (95): ``dropping`` is set only by a dropped beat that
+  is not its packet's last and cleared by that last beat, so a first beat never arrives while it
   is set.
-- ``head_port_long`` stuck at 1 (new): it matters only for a beat whose packet is already
+- ``head_port_long`` stuck at 1 (109, new): it matters only for a beat whose packet is already
   being discarded.

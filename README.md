@@ -39,8 +39,8 @@ typical view only, so paths through them are estimates.
 | engine input to output port | at most 9 cycles | 8 (same counter) | `make bench`, run 20 | met |
 | bench runs | all pass | all 12 runs pass, 24 of 24 items, the directed run of the engine review included | `make bench`, run 20 | met |
 | gate-level bench | all pass on synthesized and final netlists | all 12 runs pass on this version's synthesized netlist from three random starts and from all ones (24 of 24 items); the final netlist of this version waits for the full run (22 of 22 on run 13's, run 15) | run 20; run 15 | met on the synthesized netlist |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (run 15, RTL 438b96c); the survivor in the byte-side lane-count receiver is now caught by the directed run | run 15 | met |
-| coverage | 90% of lines and branches | 99.0% of lines, 99.1% of branches | run 15 | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 caught, one of each proved equivalent by the tool; survivors: a reset value in the west merge station, and in control a stuck-at in the byte side's skip logic and one on the head beat's long-packet flag | `make mutants` in a clean clone, run 20 | met |
+| coverage | 90% of lines and branches | 99.0% of lines, 99.0% of branches | `make mutants` in a clean clone, run 20 | met |
 | standard cells | about 78,000 (estimate), at most 100,000 | 80,245 after synthesis of this version (78,358 for RTL 438b96c) | run 20 | met |
 | `PIXEL_LANES` | 12 to 16 | 16, the only value the RTL accepts: 12 is refused at elaboration (`make check-lanes`), since below 16 the grant bound would fail without the plan's burst-deep buffer | this version | set |
 | die area | 37,650 to 38,060 um2 | 38,056 um2 (274.752 x 138.51 um), the frozen outline, now in the flow | run 19 | met |
@@ -94,12 +94,12 @@ Open:
   registers apart, which took the differing registers from 1,008 to 17; whether the rest is a
   real difference or one more register that synthesis changed is not yet known. The gate-level
   bench passes on the same netlist.
-- Three mutants survive besides the one the directed run now catches; each has a written
-  argument that it changes nothing a port shows (a field of an invalid word, a reset value
-  overwritten before use, a state the byte side never reaches), and one more survivor of a
-  trial mutants run (a stuck-at on the head beat's long-packet flag, which matters only for a
-  beat already being discarded) has the same kind of argument. The tool's equivalence proof did
-  not finish on them.
+- Three mutants survive (run 20), each with a written argument in the run record that it
+  changes nothing a port shows, but no proof: a reset value of the west merge station that is
+  overwritten before use, a stuck-at in the byte side's skip logic on a state it never reaches,
+  and a stuck-at on the head beat's long-packet flag, which matters only for a beat already
+  being discarded. The survivor in the byte-side lane-count receiver is now caught by the
+  directed run, and the one on `port_first` was proved equivalent by the tool.
 - The bench sees only the ports, since sign-off refuses a bench that reaches into the design,
   so the per-event latency comes from the RTL's own counter (`PERF_LATENCY`), read after each
   directed sequence; the bench's port-level spacing check alone does not catch a missing read
