@@ -23,13 +23,14 @@ clock trees, global routing and the ECO stage, and none of that has been routed 
 figures are the bench, gate-level and rtl runs of this version (`make bench` on the RTL and
 bench of commit a0b8b78, signoff's rtl check on their synthesis with the settings of commit
 66cd7c0 and its gatesim check on the synthesis one step before, run 20) and the trials of runs 17 to 19 on run
-13's netlist, which are no sign-off. Sign-off's timing is on its own extraction at SS, TT and
+13's netlist and the placement of this version in a clean clone (run 21), which are no
+sign-off. Sign-off's timing is on its own extraction at SS, TT and
 FF, in both modes, with 5% OCV, the 10% macro derate and uncertainty; the register files have a
 typical view only, so paths through them are estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| core clock 889 ps, setup | no negative slack at sign-off | -18.2 ps at SS in `func` on 10 engine endpoints (run 15); the worst path's port select is now taken off the byte count in the RTL, and a trial placement met the flow's 10 ps margin after global routing | run 15; run 18 | open |
+| core clock 889 ps, setup | no negative slack at sign-off | -18.2 ps at SS in `func` on 10 engine endpoints (run 15); the worst path's port select is now taken off the byte count in the RTL; this version's placement ends at +4.6 ps on estimates, and a trial on run 13's netlist met the flow's 10 ps margin after global routing | run 15; run 21; run 18 | open |
 | hold | no negative slack at every corner | -1.7 to -5.8 ps on `scan_in` paths (run 15); the trial met +10 ps after global routing, and the ECO stage repairs hold again on the routed block's extraction | run 15; run 18 | open |
 | slew | Liberty's and the SDC's limits | 52 to 58 pins, almost all on the unbuffered `scan_mode` net (run 15); in the trial placement `scan_mode` has a tree, its loads at 162 ps or less | run 15; run 18 | open |
 | port buffers | a buffer at every switching port | `scan_in[18]` to `[20]` without one (run 15); every scan input has one in the trial placement | run 15; run 18 | open |
@@ -45,8 +46,8 @@ typical view only, so paths through them are estimates.
 | `PIXEL_LANES` | 12 to 16 | 16, the only value the RTL accepts: 12 is refused at elaboration (`make check-lanes`), since below 16 the grant bound would fail without the plan's burst-deep buffer | this version | set |
 | die area | 37,650 to 38,060 um2 | 38,056 um2 (274.752 x 138.51 um), the frozen outline, now in the flow | run 19 | met |
 | macros | 16 x 64x64 and 6 x 128x64, 5,431 um2 | 22, 5,431 um2, pins on the M4 tracks and off the M5 tracks at the floorplan (`make check-floorplan`, which fails on a macro moved off them) | run 19 | met |
-| utilization | 50% at the start of placement | 46% at placement on the frozen outline, 50.7% routed (run 13) | run 19; run 13 | met |
-| SLVT share | at most 32% of cells | 19.4% at placement, 17.4% routed | run 19; run 13 | met |
+| utilization | 50% at the start of placement | 46.7% of the frozen outline at placement of this version, 50.7% routed (run 13) | run 21; run 13 | met |
+| SLVT share | at most 32% of cells | 16.3% at placement of this version, 17.4% routed (run 13) | run 21; run 13 | met |
 | scan | 16 chains on clk_core, one per byte clock, one on reg_clk | 25 chains, 15,630 flops; every chain of the final netlist flushes, and chain 18 alone fails when cut | `make scan-flush`, `scan-flush-broken` (run 13's block) | met |
 | reserved M7 tracks, pins, macros, keep-outs | as planned | no shape on a reserved M7 track in the routed database; the check fails, naming the wire, on a planted one | `make check-routed`, `check-routed-broken` (run 13's block) | met |
 | placement, macros, grid | sign-off checks | pass on the routed block | run 15 | met |
@@ -60,7 +61,7 @@ typical view only, so paths through them are estimates.
 | DRC | no marker of the flow's deck | 46 markers of V7.M7.EN.1 at the M7 strap ends (run 15); the new grid runs the M7 straps to the die's edges, and the deck finds none on them | run 15; run 19 | open |
 | router's checker, opens, shorts | none | pass | run 15 | met |
 | power, IR drop | IR drop at most 2% of the supply | 171 mW on the workload; VDD 2.57%, VSS 2.27% at a FIFO macro (run 15); with the macro grid put into run 15's routed block, sign-off's ir check reads 0.87% and 0.76% | run 15; run 19 | open |
-| bus plan | stations, runs, layers as planned | the plan is redrawn from the floorplan and the station registers are placed by it: a trial placement keeps to it on every segment, but loses 20 ps of setup on the engine's CRC loop; run 13's routed block fails it | run 17 | open |
+| bus plan | stations, runs, layers as planned | the plan is redrawn from the floorplan and the station registers are placed by it; this version's placed block keeps to it on every segment (tile to merge station 97.3 um against 105, merge to engine input 83.8 against 90, output register to pin 2.6 against 5); layers wait for routing; run 13's routed block fails it | run 21; run 17 | open until routed |
 
 ## What is closed and what is open
 
@@ -85,8 +86,9 @@ Open:
   8 threads), so the stage will be slow, and whether it ends clean is not yet known.
 - The byte clocks reach their registers at about 200 ps in the trials, against an aim of under
   150 ps; trees of our own with the gates on the first level are the next step.
-- The bus stations fixed at placement cost 20 ps of setup on the engine's CRC loop in the
-  trial (run 17); the cause is not isolated.
+- The bus stations fixed at placement cost 20 ps of setup on the engine's CRC loop in a trial
+  on run 13's netlist (run 17); on this version's placement (run 21) setup ends at +4.6 ps, so
+  the cost did not show there, but its cause was not isolated.
 - The rtl check on this version's synthesized netlist: 17 registers of the engine's E2 stage
   (`e2_components`, `e2_end_due`, `e2_end_follows`, `e2_extra`, `e2_line_end` and some
   `e2_state` bits) differ from the RTL and 16 FIFO write enables are undecided. Synthesis now
