@@ -37,3 +37,8 @@ station 97.3 um (105), merge station to engine input 83.8 um (90), credits 166.3
 packer to output entries 78.7 um (90), entries to output register 33.6 um (90), output
 register to pin 2.6 um (5). The 20 ps of setup that the fixed stations cost in run 17 did not
 come back here: placement ended at +4.6 ps.
+
+The same commit's inputs placed again in the project's build folder on 12 threads (39 minutes
+from synthesis) gave the same slack and utilization; ``runs/place_frozen_outline.png`` is that
+placed block: the 16 FIFO macros on the south port tiles, the six context macros in the middle
+row, and the logic spread over the frozen outline.
