@@ -1,4 +1,5 @@
 # Engineering change: extraction, figures, and routing the changed nets again
+source [file join [file dirname [info script]] .. scripts wire_shapes.tcl]
 
 # Extraction with the platform's rules, read for each corner as sign-off reads it (one SPEF
 # read for both corners left fast-corner hold a few picoseconds off)
@@ -107,10 +108,8 @@ proc csirx_eco_unguided {block reroute} {
 }
 
 # After a round of edits: new and resized cells legalized with every other cell held, the
-# changed nets' wires destroyed and routed globally, and the detailed router run on the
-# database with guides on those nets alone. With the guides of every net kept, the router
-# routed every net again over its old wires (a million violations in a trial of this stage),
-# so the unchanged nets lose theirs and keep their wires.
+# changed nets' wires destroyed and routed globally, and the detailed router run with every
+# other routed net held as fixed special wiring.
 proc csirx_eco_route {block} {
     set locked {}
     foreach inst [$block getInsts] {
@@ -161,33 +160,152 @@ proc csirx_eco_route {block} {
     if {[csirx_eco_unguided $block $reroute] > 0} {
         error "ECO: changed nets without a global route"
     }
-    set pruned 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && ![dict exists $reroute [$net getName]]} {
-            foreach guide [$net getGuides] {
-                odb::dbGuide_destroy $guide
-            }
-            incr pruned
-        }
-    }
-    puts "ECO nets to route again: [dict size $reroute]; guides removed from $pruned unchanged nets"
+    puts "ECO nets to route again: [dict size $reroute]"
     if {[dict size $reroute] == 0} {
         return
     }
 
-    set drc_file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-    detailed_route -output_drc $drc_file -droute_end_iter 30 -verbose 1
-    set markers 0
-    if {[file exists $drc_file]} {
-        set report [open $drc_file]
-        foreach line [split [read $report] \n] {
-            if {[string match "violation type:*" $line]} {
-                incr markers
+    set attempt 1
+    while {1} {
+        set offenders [csirx_eco_detailed $block $reroute $attempt]
+        if {[llength $offenders] == 0} {
+            break
+        }
+        # A violation against a held net cannot be mended while it is held (run 16 ended with
+        # 7 M2 shorts between routed and held nets after 46 iterations), so the held nets that
+        # the router names join the routed ones, and the block is routed globally again for
+        # their guides.
+        if {$attempt == 3} {
+            error "ECO: violations against held nets remain after $attempt attempts"
+        }
+        foreach net $offenders {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            dict set reroute [$net getName] 1
+        }
+        puts "ECO: attempt $attempt left violations against [llength $offenders] held nets, which are routed again"
+        global_route
+        incr attempt
+    }
+}
+
+# One detailed routing of the changed nets. Every other routed net is held: its wire is copied
+# into special wiring of the same shapes and the net is marked special for the detailed router,
+# which then takes those shapes as fixed and builds work only where a changed net runs. Routed
+# as plain nets, kept by the router's incremental mode, the held nets still made every region
+# of the die a full region of work (run 24's ECO stage: a third of the first pass in 16
+# minutes, 38 GB, and 978,042 violations; a trial with 20 changed nets, 10% of the pass in 18
+# minutes on 4 threads), while held as special nets 20 changed nets routed clean in 4 minutes
+# on 6 threads and 6.9 GB. Their guides go, and the pin access points of the earlier routing
+# too, since the router's writer crashed on them (signal 11 in updateDbAccessPoints, as in run
+# 16). Returns the held nets named in the router's violations; any other violation stops the
+# stage.
+proc csirx_eco_detailed {block reroute attempt} {
+    set tech [ord::get_db_tech]
+    set held {}
+    set boxes 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $reroute [$net getName]]} {
+            continue
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape [csirx_wire_shapes $wire] {
+            lassign $shape layer via x0 y0 x1 y1 x y
+            if {$layer eq ""} {
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+            }
+            incr boxes
+        }
+        # The wire itself is detached from the net and attached again after the router, since
+        # the router's writer destroyed the wire of every special net (all 93,298 in a trial;
+        # run 16's held nets lost theirs the same way).
+        $net setSpecial
+        $wire detach
+        lappend held [list $net $wire]
+    }
+    set access_points 0
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+        incr access_points
+    }
+    set indices [dict create]
+    foreach inst [$block getInsts] {
+        dict set indices [$inst getPinAccessIdx] 1
+    }
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            foreach index [dict keys $indices] {
+                $master clearPinAccess $index
             }
         }
+    }
+    puts "ECO attempt $attempt: [dict size $reroute] nets to route, [llength $held] routed nets held as\
+        special wiring ($boxes shapes); $access_points access points cleared"
+
+    set drc_file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    file delete -force $drc_file
+    detailed_route -output_drc $drc_file -droute_end_iter 12 -verbose 1
+    set rewired 0
+    foreach pair $held {
+        lassign $pair net wire
+        if {[$net getWire] ne "NULL"} {
+            incr rewired
+        }
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        $wire attach $net
+    }
+    if {$rewired > 0} {
+        error "ECO: the detailed router wired $rewired held nets"
+    }
+
+    # The router's report: each violation's type line, then its sources, then its place.
+    set markers 0
+    set offenders [dict create]
+    set others 0
+    if {[file exists $drc_file]} {
+        set report [open $drc_file]
+        set lines [split [read $report] \n]
         close $report
+        foreach line $lines {
+            set line [string trim $line]
+            if {[string match "violation type:*" $line]} {
+                incr markers
+            } elseif {[string match "srcs:*" $line]} {
+                set named 0
+                foreach source [lrange [split $line " "] 1 end] {
+                    if {[regexp {^net:(.+)$} $source -> name]} {
+                        set net [$block findNet $name]
+                        if {$net ne "NULL" && ![dict exists $reroute $name]} {
+                            dict set offenders $name $net
+                            set named 1
+                        }
+                    }
+                }
+                if {!$named} {
+                    incr others
+                }
+            }
+        }
     }
-    if {$markers > 0} {
-        error "ECO: the detailed router left $markers violations ($drc_file)"
+    puts "ECO attempt $attempt: $markers violations, [dict size $offenders] held nets named"
+    if {$markers > 0 && [dict size $offenders] == 0} {
+        error "ECO: the detailed router left $markers violations that name no held net ($drc_file)"
     }
+    if {$others > 0} {
+        puts "ECO attempt $attempt: $others violations name no held net"
+    }
+    return [dict values $offenders]
 }
