@@ -81,6 +81,100 @@ foreach port [all_inputs -no_clocks] {
     puts "ECO port buffer: $name"
 }
 
+# Bus plan: repeaters over the plan's count
+# The bus report's own path search (scripts/bus_report.tcl, sourced with ::csirx_bus_collect
+# set) lists every bus path with more repeaters than the bus plan allows. On each, the
+# repeaters that stray farthest from the straight way between its sender and receiver go
+# (remove_buffers), until the plan's count is left: in run 26 the repair at global routing
+# had put three buffers on seven paths of the east merge station to the engine input, the
+# middle one about 35 um south of the band that the bus runs in. The nets of those paths are
+# then kept from the repairs below (set_dont_touch) and freed again at the end of the stage.
+set ::csirx_bus_collect 1
+source [file join [file dirname [info script]] .. scripts bus_report.tcl]
+proc csirx_inst_at {inst} {
+    lassign [$inst getLocation] x y
+    return [list $x $y]
+}
+set bus_removed {}
+set bus_held {}
+foreach item $::csirx_bus_over {
+    lassign $item label planned count nets
+    set sink_at ""
+    foreach iterm [[lindex $nets 0] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set sink_at [csirx_inst_at [$iterm getInst]]
+            break
+        }
+    }
+    set repeaters {}
+    set sender_at ""
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set sender_at [csirx_inst_at $inst]
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend repeaters $inst
+            }
+        }
+    }
+    if {$sink_at eq "" || $sender_at eq "" || [llength $repeaters] < $count - $planned} {
+        error "ECO: bus path of $label: sender, receiver or repeaters not found"
+    }
+    set ranked {}
+    foreach inst $repeaters {
+        set at [csirx_inst_at $inst]
+        set detour [expr {[distance $sender_at $at] + [distance $at $sink_at] - [distance $sender_at $sink_at]}]
+        lappend ranked [list $detour $inst]
+    }
+    set going {}
+    foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$count - $planned - 1}]] {
+        set inst [lindex $entry 1]
+        lappend going [$inst getName]
+        if {[lsearch -exact $bus_removed [$inst getName]] < 0} {
+            lappend bus_removed [$inst getName]
+            puts "ECO bus: $label: [$inst getName] ([[$inst getMaster] getName]) goes, [format %.1f [lindex $entry 0]] um off the way"
+        }
+    }
+    # The repeaters that stay move onto the straight way, evenly spaced from the sender (the
+    # list runs from the receiver back), and are legalized with the new cells.
+    set staying {}
+    foreach inst $repeaters {
+        if {[lsearch -exact $going [$inst getName]] < 0} {
+            set staying [linsert $staying 0 $inst]
+        }
+    }
+    set step 1
+    foreach inst $staying {
+        set share [expr {double($step) / ([llength $staying] + 1)}]
+        set x [expr {int([lindex $sender_at 0] + $share * ([lindex $sink_at 0] - [lindex $sender_at 0]))}]
+        set y [expr {int([lindex $sender_at 1] + $share * ([lindex $sink_at 1] - [lindex $sender_at 1]))}]
+        $inst setLocation $x $y
+        dict set ::csirx_eco_moved [$inst getName] 1
+        puts "ECO bus: $label: [$inst getName] moves to ([format %.1f [expr {$x / $dbu}]], [format %.1f [expr {$y / $dbu}]])"
+        incr step
+    }
+    foreach net $nets {
+        lappend bus_held [$net getName]
+    }
+}
+if {[llength $bus_removed] > 0} {
+    remove_buffers {*}$bus_removed
+}
+# the output net of a removed buffer is gone; the nets that remain are held
+set bus_held_names {}
+foreach name [lsort -unique $bus_held] {
+    if {[$block findNet $name] ne "NULL"} {
+        lappend bus_held_names $name
+    }
+}
+foreach name $bus_held_names {
+    set_dont_touch [get_nets $name]
+}
+puts "ECO bus: [llength $::csirx_bus_over] paths over the plan's repeater count, [llength $bus_removed] repeaters removed, [llength $bus_held_names] nets held from the repairs"
+
 # Slew, capacitance and timing
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 8 -repair_tns 100 -skip_last_gasp
@@ -95,6 +189,11 @@ global_route -start_incremental
 csirx_eco_mark $block
 repair_timing -hold -hold_margin 4
 csirx_eco_route $block
+
+# The bus nets held from the repairs are free again
+foreach name $bus_held_names {
+    unset_dont_touch [get_nets $name]
+}
 
 # Fill, supplies and the figures of the result
 filler_placement $::env(FILL_CELLS)

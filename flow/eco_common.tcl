@@ -80,6 +80,8 @@ proc csirx_net_keys {block} {
 
 # The state before a round of edits: net keys, which nets are wired, each cell's master
 proc csirx_eco_mark {block} {
+    # cells that a round moves on purpose, to be legalized with the new ones
+    set ::csirx_eco_moved [dict create]
     set ::csirx_keys_before [csirx_net_keys $block]
     set ::csirx_wired_before [dict create]
     foreach net [$block getNets] {
@@ -115,7 +117,8 @@ proc csirx_eco_route {block} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::csirx_masters_before $name]
-                && [dict get $::csirx_masters_before $name] eq [[$inst getMaster] getName]} {
+                && [dict get $::csirx_masters_before $name] eq [[$inst getMaster] getName]
+                && ![dict exists $::csirx_eco_moved $name]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }

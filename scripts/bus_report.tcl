@@ -9,7 +9,17 @@ if {[info exists ::env(BUS_ODB)]} {
     set odb_file $::env(BUS_ODB)
 }
 set placed_only [expr {[info exists ::env(BUS_PLACED)] && $::env(BUS_PLACED) eq "1"}]
-read_db $odb_file
+# Sourced by the ECO stage with its database loaded and ::csirx_bus_collect set, the script
+# reads no database, collects the paths with more repeaters than planned in ::csirx_bus_over
+# (label, planned count, repeaters, the path's nets from the receiver back) and returns its
+# count of misses instead of exiting.
+set collect [info exists ::csirx_bus_collect]
+set ::csirx_bus_over {}
+if {$collect} {
+    set odb_file "the loaded database"
+} else {
+    read_db $odb_file
+}
 source [file join [file dirname [info script]] wire_shapes.tcl]
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -180,6 +190,9 @@ proc segment {label name receivers expected place} {
             set total [expr {$total + $run}]
             incr count
             set most_repeaters [expr {max($most_repeaters, $repeaters)}]
+            if {$repeaters > [planned $name repeaters]} {
+                lappend ::csirx_bus_over [list $label [planned $name repeaters] $repeaters $path_nets]
+            }
             incr all_repeaters $repeaters
             set stretch [expr {max($stretch, [tcl::mathfunc::max {*}$hops])}]
             lappend nets {*}$path_nets
@@ -449,6 +462,9 @@ foreach bterm [$block getBTerms] {
 }
 segment "output register to pin" pin $receivers 256 ""
 
+if {$collect} {
+    return $misses
+}
 if {$misses > 0} {
     puts "bus_report: $misses misses against the bus plan in $odb_file"
     exit 1
