@@ -3,8 +3,8 @@
 # What the full run leaves (a few picoseconds of setup and hold on the block's own extraction,
 # slew, clock pins over the limit, inputs without a port buffer) is repaired on the routed
 # database, and only the nets whose pins changed or moved are routed again, by the detailed
-# router in the same session. A second round repairs hold again on the extraction of the
-# changed block. The figures before, between and after are in logs/.../5_4_eco.log.
+# router in the same session. A second round repairs slew, setup and hold again on the
+# extraction of the changed block. The figures before, between and after are in logs/.../5_4_eco.log.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -182,11 +182,14 @@ repair_timing -hold -hold_margin 6
 csirx_eco_figures "after the first repair (estimates on changed nets)"
 csirx_eco_route $block
 
-# Hold once more, on the extraction of the changed block
+# Slew, setup and hold once more, on the extraction of the changed block, since the first
+# round's figures rest on estimates for the new and moved nets
 csirx_eco_extract 5_4_eco_between
 csirx_eco_figures "after the first routing (extracted)"
 global_route -start_incremental
 csirx_eco_mark $block
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 4
 csirx_eco_route $block
 
