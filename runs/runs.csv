@@ -36,3 +36,6 @@ run,netlist,outline_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 24-cts,commit cc852c3,272.6x136.4,clock trees and repair (estimated wires),10.2,,8.3,,,,,,13
 24-grt,commit cc852c3,272.6x136.4,global routing and repair (stage end; worst path on its estimate),-31.6,,10.0,0,,,,,28
 24-route,commit cc852c3,272.6x136.4,detailed routing (own extraction before ECO),-58.1,-1081,-4.1,0,0,,51.4,18.9,216
+26-cts,commit 7360278,272.6x136.4,clock trees and repair (estimated wires),9.4,0,6.6,,,,,,11
+26-grt,commit 7360278,272.6x136.4,global routing and repair (stage end on its estimate),9.55,0,10.0,0,,,,,39
+26-route,commit 7360278,272.6x136.4,detailed routing (own extraction before ECO),-13.7,-142,2.8,0,0,,51.6,18.3,230

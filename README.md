@@ -6,9 +6,9 @@ engine decodes and checks packets, keeps 128 per-channel contexts in SRAM macros
 RAW8 to RAW16, YUV422 8-bit and RGB888 onto a 256-bit AXI4-Stream output. It is one flat
 ASAP7 block with 22 register-file macros and full scan.
 
-<img src="runs/route24.png" width="360" alt="routed block">
+<img src="runs/route26.png" width="360" alt="routed block">
 
-The picture is the routed block of run 24 on the frozen outline: the 16 FIFO macros along the
+The picture is the routed block of run 26 (this version's RTL) on the frozen outline: the 16 FIFO macros along the
 south port tiles, the six context macros in the middle row, the engine around them and the
 output stage under the north edge.
 
@@ -21,6 +21,9 @@ whole sign-off run 15 on it (`signoff run signoff/csirx.toml -j 5 --record`, 58 
 this flow come from run 24, the routing of the frozen outline with the RTL and flow of commit
 cc852c3, measured by the flow and by our scripts on the routed database and its extraction;
 its ECO stage was stopped in its routing, so it has no final database, GDS or sign-off run.
+Run 26 routed this version's RTL with the flow of commit 7360278 (runs/26-route.rst); its
+figures stand beside run 24's where they were measured, and its ECO stage, final database and
+sign-off run are still to come.
 The function figures are this version's (`make bench`, signoff's gatesim and rtl checks on
 this version's synthesis, run 22, and `make mutants` in a clean clone, runs 20 and 24), and
 the hand-off figures come from run 13's routed block (runs 23 and 24). Sign-off's timing is on
@@ -30,9 +33,9 @@ estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| core clock 889 ps, setup | no negative slack at sign-off | -18.2 ps at SS in `func` on 10 engine endpoints (run 15); routed block of run 24 on its extraction: -58.1 ps, TNS -1,081 ps, on the engine's per-port CRC registers, after +10.3 ps on the global router's estimate; the ECO stage's repair did not reach a routed result | run 15; run 24 | open |
-| hold | no negative slack at every corner | -1.7 to -5.8 ps on `scan_in` paths (run 15); -4.1 ps at FF on one scan input of the routed block of run 24, every other group +1.1 ps or more | run 15; run 24 | open |
-| slew | Liberty's and the SDC's limits | 52 to 58 pins, almost all on the unbuffered `scan_mode` net (run 15); 39 pins on the routed block of run 24, worst 339 ps against 320 in the read merge, `scan_mode` no longer among them | run 15; run 24 | open |
+| core clock 889 ps, setup | no negative slack at sign-off | -18.2 ps at SS in `func` on 10 engine endpoints (run 15); routed block of run 24 on its extraction: -58.1 ps, TNS -1,081 ps, on the engine's per-port CRC registers, after +10.3 ps on the global router's estimate; the ECO stage's repair did not reach a routed result; routed block of run 26 (this version) on its extraction: -13.7 ps, TNS -142 ps, same registers | run 15; runs 24 and 26 | open |
+| hold | no negative slack at every corner | -1.7 to -5.8 ps on `scan_in` paths (run 15); -4.1 ps at FF on one scan input of the routed block of run 24, every other group +1.1 ps or more; +2.8 ps on run 26's routed block | run 15; runs 24 and 26 | open |
+| slew | Liberty's and the SDC's limits | 52 to 58 pins, almost all on the unbuffered `scan_mode` net (run 15); 39 pins on the routed block of run 24, worst 339 ps against 320 in the read merge, `scan_mode` no longer among them; 6 pins on run 26's, worst 332 ps | run 15; runs 24 and 26 | open |
 | port buffers | a buffer at every switching port | `scan_in[18]` to `[20]` without one (run 15); the ECO stage found no input of run 24's routed block without one | run 15; run 24 | open until signed off |
 | sustained engine rate | at least 128 Gbps | 141.0 Gbps | `make bench`, run 20 | met |
 | RAW8 engine rate | stated per lane count | 141.2 Gbps at 16 lanes | `make bench`, run 20 | measured |
@@ -46,22 +49,22 @@ estimates.
 | `PIXEL_LANES` | 12 to 16 | 16, the only value the RTL accepts: 12 is refused at elaboration (`make check-lanes`), since below 16 the grant bound would fail without the plan's burst-deep buffer | this version | set |
 | die area | 37,650 to 38,060 um2 | 38,056 um2 (274.752 x 138.51 um), the frozen outline, now in the flow | run 19 | met |
 | macros | 16 x 64x64 and 6 x 128x64, 5,431 um2 | 22, 5,431 um2, pins on the M4 tracks and off the M5 tracks at the floorplan (`make check-floorplan`, which fails on a macro moved off them) | run 19 | met |
-| utilization | 50% at the start of placement | 46.7% of the frozen outline at placement of RTL cc852c3, 51.4% routed | run 21; run 24 | met |
-| SLVT share | at most 32% of cells | 16.3% at placement, 18.9% routed | run 21; run 24 | met |
+| utilization | 50% at the start of placement | 46.7% of the frozen outline at placement of RTL cc852c3, 51.4% routed (run 24); 47% placed and 51.6% routed for this version (run 26) | run 21; runs 24 and 26 | met |
+| SLVT share | at most 32% of cells | 16.3% at placement, 18.9% routed (run 24); 18.3% routed for this version (run 26) | run 21; runs 24 and 26 | met |
 | scan | 16 chains on clk_core, one per byte clock, one on reg_clk | 25 chains, 15,630 flops; every chain of the final netlist flushes, and chain 18 alone fails when cut | `make scan-flush`, `scan-flush-broken` (run 13's block) | met |
-| reserved M7 tracks, pins, macros, keep-outs | as planned | no shape on a reserved M7 track in the routed database (run 24's block); the check fails, naming the wire, on a planted one (run 13's block) | `check_floorplan.tcl` on run 24's routed database; `make check-routed-broken` | met |
+| reserved M7 tracks, pins, macros, keep-outs | as planned | no shape on a reserved M7 track in the routed databases of runs 24 and 26; the check fails, naming the wire, on a planted one (run 13's block) | `check_floorplan.tcl` on the routed databases of runs 24 and 26; `make check-routed-broken` | met |
 | placement, macros, grid | sign-off checks | pass on the routed block | run 15 | met |
 | constraints, port skew, clock slew | sign-off checks | sdc, constrained, exceptions and port skew pass; clock-pin slew fails on 66 pins at TT (run 15); the new trees reach no clock pin later than 60 ps from the mean in the trial, 13 leaf pins over 60 ps on estimates | run 15; run 18 | open |
 | clock trees | clk_core about 300 ps, every register within 60 ps of the mean; byte clocks under 150 ps; fewer hold cells | routed and extracted, slow corner: clk_core 258 to 380 ps (mean 317, 3 sinks more than 60 ps from it), byte clocks 185 to 211 ps mean, reg_clk 24 sinks more than 60 ps from its mean, 6,001 hold cells (run 13's tree on estimates: 347 to 519 ps, 228 to 247 ps, 6,453) | run 24 | open |
 | crossings, structure, size, equiv | sign-off checks | pass on the final netlist | run 15 | met |
-| global routing | no overflow | no overflow | run 24 | met |
-| detailed routing | no violation | 0 violations after 7 iterations, 3 h 36 min on 12 threads, 37 GB | run 24 | met |
+| global routing | no overflow | no overflow (this version's RTL) | run 26 | met |
+| detailed routing | no violation | 0 violations after 7 iterations, 3 h 50 min on 14 threads, 37.5 GB (this version's RTL) | run 26 | met |
 | RTL against the final netlist | sign-off's rtl check | every item passes on this version's synthesized netlist in about 11 minutes: 15,656 of 15,818 registers and 3,180 of 3,180 macro inputs proved, the other 162 registers (CRC and two header-decode registers) without a difference in 64 random runs; not yet run on a routed block of this version | run 22 | met on the synthesized netlist |
 | LVS | no open, short or port miss | pass | run 15 | met |
 | DRC | no marker of the flow's deck | 46 markers of V7.M7.EN.1 at the M7 strap ends (run 15); the new grid runs the M7 straps to the die's edges, and the deck finds none on them | run 15; run 19 | open |
 | router's checker, opens, shorts | none | pass | run 15 | met |
 | power, IR drop | IR drop at most 2% of the supply | 171 mW on the workload; VDD 2.57%, VSS 2.27% at a FIFO macro (run 15); with the macro grid put into run 15's routed block, sign-off's ir check reads 0.87% and 0.76% | run 15; run 19 | open |
-| bus plan | stations, runs, layers as planned | routed block of run 24: every segment keeps to the plan but one, the merge station of ports 4 to 7 to the engine input, with three repeaters on a path where the plan allows two (a buffer of the repair after global routing) | `scripts/bus_report.tcl`, run 24 | open |
+| bus plan | stations, runs, layers as planned | routed blocks of runs 24 and 26: every segment keeps to the plan but one, the merge station of ports 4 to 7 to the engine input, with three repeaters on a path where the plan allows two (buffers of the repair at global routing); the ECO stage's bus step takes run 26's seven such paths back to two, and the report then passes on placement figures | `scripts/bus_report.tcl`, runs 24 and 26 | open |
 | LEF abstract | the reserved tracks marked | every reserved M7 track (1,436) free in a 0.096 um band over the whole block, the rest of M1 to M8 obstructed; its check against database and GDS passes and fails, naming the track, with one track covered | `make check-abstract`, `check-abstract-broken` (run 13's block), run 23 | met on run 13's block |
 | the top routes over the block unchanged | no violation, every net on its track | 0 violations, 1,436 of 1,436 crossing nets on their tracks, 51 of 51 M9 supply pins under a top strap; fails on the covered track | `make top-trial`, `top-trial-broken`, run 23 | met on run 13's block |
 | hand-off views | each read back by the tool that uses it | GDS, LEF, netlist, SPEF and both modes' SDC read back; each port of the slow and fast Liberty within 0.01 ps of the flat block (tolerance 5 ps or 2%); fails on a model with one arc moved | `make check-handoff`, `check-handoff-broken` (run 13's block) | met on run 13's block |
@@ -91,15 +94,19 @@ Open:
   legalization that followed. The stage now repairs both again at its end and prints the
   figures of the database it writes (`flow/grt_post.tcl`, tried only in a session of its own on
   run 24's database); balancing the clone groups comes next.
-- The ECO stage's detailed routing does not work as written: in run 24, with 181 changed nets
-  and every other net's guides removed, the router reported 978,042 violations a third of the
-  way through its first iteration and was stopped, so there is no final database of this
-  flow. Routing the changed block in a session of its own comes next. Detailed routing of the
-  whole block takes 3 h 36 min on 12 threads, so a full `make signoff` needs more than one
-  working session.
-- The RTL changed after run 24 was placed (run 22: the step table's last entries defined and
-  two pointer bits kept apart in synthesis, so that the rtl check passes on the synthesized
-  netlist). The next run starts from synthesis.
+- The ECO stage now routes the changed nets with every other routed net held as fixed special
+  wiring (run 25): the router's incremental mode, tried first, would have taken about three
+  hours a pass on this block, while the held nets left 20 changed nets to route clean in
+  about four minutes. Its trials fixed the two faults of run 16's attempt (the router's crash
+  on the earlier pin access, and the held nets' lost wires); its release of held nets that a
+  violation names, and the whole stage to its end, have not yet run on a block. The stage also
+  takes the bus paths back to the bus plan's repeater count (seven paths of the east merge
+  station had three repeaters after global routing in run 26), and its second round repairs
+  slew and setup as well as hold on the changed block's extraction.
+- Run 26 routed this version's RTL (below); its ECO stage, final stage, hand-off and sign-off
+  run come next from the routed database in the build folder. Detailed routing of the whole
+  block takes about 3 h 50 min on 14 threads, so a full `make signoff` from an empty build
+  folder spans more than one working session.
 - The byte clocks reach their registers at 185 to 211 ps on average (run 24), against an aim
   of under 150 ps; trees of our own with the gates on the first level are the next step.
 - The hand-off figures, the committed abstract (`lef/csirx.lef`) and the integration notes'
