@@ -19,67 +19,7 @@ csirx_eco_figures "before the change (extracted)"
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] grt_pre.tcl]
-global_route -start_incremental
 csirx_eco_mark $block
-
-# Clock leaf nets with far sinks
-# On each leaf net with a flop or gate clock pin over 55 ps at the slow corner, the sinks over
-# 45 ps move behind a new buffer of the driver's master at their centre. Register files keep
-# their own leaf buffers from the clock-tree stage: a trial of this stage that moved them behind
-# new buffers broke hold at their address pins by 37 ps (run 16).
-set index 0
-dict for {net_name pins} [csirx_slow_clock_pins 55e-12] {
-    set far {}
-    foreach pin $pins {
-        if {[string match fakeregfile_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            continue
-        }
-        lappend far $pin
-    }
-    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
-        set vertex [lindex [$pin vertices] 0]
-        if {[lsearch -exact $far $pin] < 0 && max([$vertex slew rise max], [$vertex slew fall max]) > 45e-12
-                && ![string match fakeregfile_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend far $pin
-        }
-    }
-    if {[llength $far] == 0} {
-        continue
-    }
-    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
-    set master [get_property [get_cells -of_objects $driver] ref_name]
-    if {![string match BUF* $master]} {
-        set master BUFx8_ASAP7_75t_SL
-    }
-    insert_buffer -net $net_name -load_pins $far -buffer_cell $master \
-        -location [csirx_centre $far] -buffer_name eco_clk_$index -net_name eco_clknet_$index
-    puts "ECO clock: $net_name, [llength $far] sinks behind eco_clk_$index ($master)"
-    incr index
-}
-
-# Port buffers
-# Every switching input whose load is not one buffer gets one at its port.
-foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    set net [get_nets -quiet $name]
-    if {$net eq ""} {
-        continue
-    }
-    set loads [get_pins -of_objects $net -filter "direction==input"]
-    if {[llength $loads] == 0 || ([llength $loads] == 1
-            && [[[lindex $loads 0] instance] liberty_cell] ne "NULL"
-            && [[[[lindex $loads 0] instance] liberty_cell] is_buffer])} {
-        continue
-    }
-    set port_box [[$block findBTerm $name] getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max([$port_box xMin], [$core xMin] + $dbu), [$core xMax] - $dbu) / double($dbu)}]
-    set y [expr {min(max([$port_box yMin], [$core yMin] + $dbu), [$core yMax] - $dbu) / double($dbu)}]
-    regsub -all {[][]} $name _ tag
-    insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R -location [list $x $y] \
-        -buffer_name eco_port_$tag -net_name eco_port_$tag
-    puts "ECO port buffer: $name"
-}
 
 # Bus plan: repeaters over the plan's count
 # The bus report's own path search (scripts/bus_report.tcl, sourced with ::csirx_bus_collect
@@ -173,38 +113,89 @@ foreach name [lsort -unique $bus_held] {
 foreach name $bus_held_names {
     set_dont_touch [get_nets $name]
 }
+# The bus step runs before incremental global routing starts: with it started, remove_buffers
+# merges the global routes of the two nets and stopped on run 26's routed block with GRT-0703
+# (no segment at the pin), since the guides of a routed block no longer meet every pin. The
+# paths' nets lose their guides instead, so that the changed nets without one are routed
+# globally again with the whole block before detailed routing (csirx_eco_route).
+foreach name $bus_held_names {
+    foreach guide [[$block findNet $name] getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+}
 puts "ECO bus: [llength $::csirx_bus_over] paths over the plan's repeater count, [llength $bus_removed] repeaters removed, [llength $bus_held_names] nets held from the repairs"
+
+global_route -start_incremental
+
+# Clock leaf nets with far sinks
+# On each leaf net with a flop or gate clock pin over 55 ps at the slow corner, the sinks over
+# 45 ps move behind a new buffer of the driver's master at their centre. Register files keep
+# their own leaf buffers from the clock-tree stage: a trial of this stage that moved them behind
+# new buffers broke hold at their address pins by 37 ps (run 16).
+set index 0
+dict for {net_name pins} [csirx_slow_clock_pins 55e-12] {
+    set far {}
+    foreach pin $pins {
+        if {[string match fakeregfile_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        lappend far $pin
+    }
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+        set vertex [lindex [$pin vertices] 0]
+        if {[lsearch -exact $far $pin] < 0 && max([$vertex slew rise max], [$vertex slew fall max]) > 45e-12
+                && ![string match fakeregfile_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend far $pin
+        }
+    }
+    if {[llength $far] == 0} {
+        continue
+    }
+    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {![string match BUF* $master]} {
+        set master BUFx8_ASAP7_75t_SL
+    }
+    insert_buffer -net $net_name -load_pins $far -buffer_cell $master \
+        -location [csirx_centre $far] -buffer_name eco_clk_$index -net_name eco_clknet_$index
+    puts "ECO clock: $net_name, [llength $far] sinks behind eco_clk_$index ($master)"
+    incr index
+}
+
+# Port buffers
+# Every switching input whose load is not one buffer gets one at its port.
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+        continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[llength $loads] == 0 || ([llength $loads] == 1
+            && [[[lindex $loads 0] instance] liberty_cell] ne "NULL"
+            && [[[[lindex $loads 0] instance] liberty_cell] is_buffer])} {
+        continue
+    }
+    set port_box [[$block findBTerm $name] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$port_box xMin], [$core xMin] + $dbu), [$core xMax] - $dbu) / double($dbu)}]
+    set y [expr {min(max([$port_box yMin], [$core yMin] + $dbu), [$core yMax] - $dbu) / double($dbu)}]
+    regsub -all {[][]} $name _ tag
+    insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R -location [list $x $y] \
+        -buffer_name eco_port_$tag -net_name eco_port_$tag
+    puts "ECO port buffer: $name"
+}
 
 # Slew, capacitance and timing
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 8 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 6
 csirx_eco_figures "after the first repair (estimates on changed nets)"
-csirx_eco_route $block
+csirx_eco_prepare $block 1
 
-# Slew, setup and hold once more, on the extraction of the changed block, since the first
-# round's figures rest on estimates for the new and moved nets
-csirx_eco_extract 5_4_eco_between
-csirx_eco_figures "after the first routing (extracted)"
-global_route -start_incremental
-csirx_eco_mark $block
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 4
-csirx_eco_route $block
-
-# The bus nets held from the repairs are free again
+# the bus nets held from the repairs, freed again by eco_finish.tcl
+set file [open $::env(RESULTS_DIR)/5_4_eco_bus_held.nets w]
 foreach name $bus_held_names {
-    unset_dont_touch [get_nets $name]
+    puts $file $name
 }
-
-# Fill, supplies and the figures of the result
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-csirx_eco_extract 5_4_eco_after
-csirx_eco_figures "after the change (extracted)"
-if {![design_is_routed]} {
-    error "ECO: the design has unrouted nets"
-}
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+close $file

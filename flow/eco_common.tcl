@@ -109,10 +109,65 @@ proc csirx_eco_unguided {block reroute} {
     return $unguided
 }
 
+# Guides of a routed net over the gcells that its wire runs through: each wire segment's gcells
+# on its layer, each via's gcell on the layers below and above it. The wire is connected and
+# reaches every pin, so the guides are too.
+proc csirx_guides_from_wire {block net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        error "ECO: net [$net getName] has no wire to take guides from"
+    }
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set x_origin [lindex $xs 0]
+    set y_origin [lindex $ys 0]
+    set die [$block getDieArea]
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    set boxes [dict create]
+    foreach shape [csirx_wire_shapes $wire] {
+        lassign $shape layer via x0 y0 x1 y1 x y
+        if {$layer eq ""} {
+            set layers [list [$via getBottomLayer] [$via getTopLayer]]
+            set x0 $x
+            set x1 $x
+            set y0 $y
+            set y1 $y
+        } else {
+            set layers [list [[ord::get_db_tech] findLayer $layer]]
+        }
+        set gx0 [expr {$x_origin + (($x0 - $x_origin) / $step_x) * $step_x}]
+        set gy0 [expr {$y_origin + (($y0 - $y_origin) / $step_y) * $step_y}]
+        set gx1 [expr {min($x_origin + (($x1 - $x_origin) / $step_x + 1) * $step_x, [$die xMax])}]
+        set gy1 [expr {min($y_origin + (($y1 - $y_origin) / $step_y + 1) * $step_y, [$die yMax])}]
+        foreach tech_layer $layers {
+            if {[$tech_layer getRoutingLevel] == 0} {
+                continue
+            }
+            dict set boxes [list [$tech_layer getName] $gx0 $gy0 $gx1 $gy1] $tech_layer
+        }
+    }
+    dict for {key tech_layer} $boxes {
+        lassign $key name gx0 gy0 gx1 gy1
+        odb::dbGuide_create $net $tech_layer $tech_layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
+    }
+    puts "ECO: net [$net getName] takes [dict size $boxes] guides from its wire"
+}
+
 # After a round of edits: new and resized cells legalized with every other cell held, the
-# changed nets' wires destroyed and routed globally, and the detailed router run with every
-# other routed net held as fixed special wiring.
-proc csirx_eco_route {block} {
+# changed nets' wires destroyed and routed globally. The list of nets to route again goes to
+# RESULTS_DIR/5_4_eco_r<round>.nets and the block to 5_4_eco_r<round>_repaired.odb, from which
+# eco_drt.tcl routes them with every other routed net held as fixed special wiring. The detailed
+# router runs in a session of its own: a second detailed_route in one session updates the
+# router's design from the first instead of reading it again, so that a net held as special
+# wiring in the first stays special to it (two released nets whose pins then lay outside every
+# guide, DRT-0218, in the first run of this stage on run 26's block, and the same in a trial
+# that routed one net and then released another).
+proc csirx_eco_prepare {block round} {
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -163,34 +218,53 @@ proc csirx_eco_route {block} {
     if {[csirx_eco_unguided $block $reroute] > 0} {
         error "ECO: changed nets without a global route"
     }
-    puts "ECO nets to route again: [dict size $reroute]"
-    if {[dict size $reroute] == 0} {
-        return
+    puts "ECO round $round: nets to route again: [dict size $reroute]"
+    set file [open $::env(RESULTS_DIR)/5_4_eco_r$round.nets w]
+    foreach name [dict keys $reroute] {
+        puts $file $name
     }
+    close $file
+    write_db $::env(RESULTS_DIR)/5_4_eco_r${round}_repaired.odb
+}
 
-    set attempt 1
-    while {1} {
-        set offenders [csirx_eco_detailed $block $reroute $attempt]
-        if {[llength $offenders] == 0} {
-            break
+# One attempt of the detailed routing of a round, in a session of its own (eco_drt.tcl): the
+# round's nets, and the held nets that the attempts before named in a violation, released with
+# guides over the gcells of their old wires. A violation against a held net cannot be mended
+# while it is held (run 16 ended with 7 M2 shorts between routed and held nets after 46
+# iterations). Returns the held nets named in this attempt's violations.
+proc csirx_eco_attempt {block round attempt} {
+    set reroute [dict create]
+    set file [open $::env(RESULTS_DIR)/5_4_eco_r$round.nets]
+    foreach name [split [string trim [read $file]] \n] {
+        if {$name ne ""} {
+            dict set reroute $name 1
         }
-        # A violation against a held net cannot be mended while it is held (run 16 ended with
-        # 7 M2 shorts between routed and held nets after 46 iterations), so the held nets that
-        # the router names join the routed ones, and the block is routed globally again for
-        # their guides.
-        if {$attempt == 3} {
-            error "ECO: violations against held nets remain after $attempt attempts"
-        }
-        foreach net $offenders {
-            if {[$net getWire] ne "NULL"} {
+    }
+    close $file
+    for {set before 1} {$before < $attempt} {incr before} {
+        set file [open $::env(RESULTS_DIR)/5_4_eco_r${round}_try$before.offenders]
+        set names [split [string trim [read $file]] \n]
+        close $file
+        foreach name $names {
+            if {$name eq "" || [dict exists $reroute $name]} {
+                continue
+            }
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "ECO: released net $name is not in the block"
+            }
+            if {$before == $attempt - 1} {
+                csirx_guides_from_wire $block $net
                 odb::dbWire_destroy [$net getWire]
             }
-            dict set reroute [$net getName] 1
+            dict set reroute $name 1
         }
-        puts "ECO: attempt $attempt left violations against [llength $offenders] held nets, which are routed again"
-        global_route
-        incr attempt
     }
+    if {[dict size $reroute] == 0} {
+        puts "ECO round $round: no net to route"
+        return {}
+    }
+    return [csirx_eco_detailed $block $reroute $attempt]
 }
 
 # One detailed routing of the changed nets. Every other routed net is held: its wire is copied

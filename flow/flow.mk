@@ -49,7 +49,7 @@ FLOW_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) flow/stations.tcl flow/sca
 FLOW_CTS_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) flow/cts_pre.tcl flow/cts_post.tcl
 FLOW_GRT_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) $(FLOW_CONFIG_ROUTE) flow/grt_pre.tcl flow/grt_post.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) $(FLOW_CONFIG_ROUTE) $(FLOW_CONFIG_DRT) flow/route_pre.tcl
-FLOW_ECO_INPUTS = $(FLOW_ROUTE_INPUTS) flow/eco.tcl flow/eco_common.tcl flow/grt_pre.tcl scripts/wire_shapes.tcl
+FLOW_ECO_INPUTS = $(FLOW_ROUTE_INPUTS) flow/eco.tcl flow/eco_round2.tcl flow/eco_drt.tcl flow/eco_finish.tcl flow/eco_common.tcl flow/grt_pre.tcl scripts/wire_shapes.tcl
 FLOW_FINAL_INPUTS = $(FLOW_ECO_INPUTS) flow/final_pre.tcl
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
@@ -124,11 +124,25 @@ $(FLOW_ROUTED): $(FLOW_GRT) $(FLOW_WORK)/route.stamp
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
 	$(ORFS_DRT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The change on the routed block: eco.tcl repairs on the block's own extraction and routes the
-# changed nets again in the same session, and the final stage reads its result.
+# The change on the routed block: eco.tcl repairs on the block's own extraction, eco_drt.tcl
+# routes the changed nets in sessions of their own (up to three attempts, each releasing the
+# held nets that the one before named in a violation), eco_round2.tcl repairs again on the
+# extraction of the changed block, its nets are routed the same way, and eco_finish.tcl fills
+# the rows and gives the figures. The final stage reads its result.
+# $(call eco_route,round)
+eco_route = for attempt in 1 2 3; do \
+		$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/eco_drt.tcl) ECO_ROUND=$(1) ECO_ATTEMPT=$$attempt \
+			RUN_LOG_NAME_STEM=5_4_eco_r$(1)_drt$$attempt run || exit 1; \
+		test -f $(FLOW_RESULTS)/5_4_eco_r$(1).odb && break; \
+		test $$attempt -lt 3 || { echo "ECO: violations against held nets remain after 3 attempts"; exit 1; }; \
+	done
 $(FLOW_ECO): $(FLOW_ROUTED) $(FLOW_WORK)/eco.stamp
 	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/6_*
 	$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
+	$(call eco_route,1)
+	$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/eco_round2.tcl) RUN_LOG_NAME_STEM=5_4_eco_round2 run
+	$(call eco_route,2)
+	$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/eco_finish.tcl) RUN_LOG_NAME_STEM=5_4_eco_finish run
 	$(FLOW_SDC_BUILT) > $(FLOW_RESULTS)/5_4_eco.sdc
 
 # The stock final stage starts from a copy of 5_route.odb (6_1_fill, with no metal fill on this

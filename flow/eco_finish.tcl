@@ -1,0 +1,25 @@
+# Engineering change, last session (stage 5_4_eco): the bus nets are free again, fill and
+# supplies, and the figures of the changed block on its extraction, to 5_4_eco.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_r2.odb 5_route.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_common.tcl]
+
+set file [open $::env(RESULTS_DIR)/5_4_eco_bus_held.nets]
+foreach name [split [string trim [read $file]] \n] {
+    if {$name ne ""} {
+        unset_dont_touch [get_nets $name]
+    }
+}
+close $file
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+csirx_eco_extract 5_4_eco_after
+csirx_eco_figures "after the change (extracted)"
+if {![design_is_routed]} {
+    error "ECO: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -1,0 +1,30 @@
+# Engineering change, second round (stage 5_4_eco, after eco.tcl and the routing of its nets):
+# slew, setup and hold repaired once more on the extraction of the changed block, since the
+# first round's figures rest on estimates for the new and moved nets. The nets to route again
+# go to eco_drt.tcl as in the first round.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_r1.odb 5_route.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] eco_common.tcl]
+
+# the bus nets of the first round stay out of the repairs
+set file [open $::env(RESULTS_DIR)/5_4_eco_bus_held.nets]
+foreach name [split [string trim [read $file]] \n] {
+    if {$name ne ""} {
+        set_dont_touch [get_nets $name]
+    }
+}
+close $file
+
+csirx_eco_extract 5_4_eco_between
+csirx_eco_figures "after the first routing (extracted)"
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] grt_pre.tcl]
+global_route -start_incremental
+csirx_eco_mark $block
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 4
+csirx_eco_prepare $block 2
