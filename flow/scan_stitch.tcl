@@ -98,7 +98,10 @@ proc csirx_scan::chain_order {items strips} {
     set order [concat [snake $falling 2] [snake $rising $strips]]
     for {set k [expr {[llength $order] - 1}]} {$k >= 0} {incr k -1} {
         set name [[lindex $order $k 0] getName]
-        if {![regexp {u_\w+_sync/meta} $name]} {
+        # every csirx_sync names its first stage meta; the pattern of runs 13 to 26 looked
+        # only at instances named *_sync and let u_regs/u_core_cfg_request/meta end chain 5
+        # of run 26, which sign-off's crossings check refused (run 28)
+        if {![regexp {/meta(\\\[[0-9]+\\\])?\$} $name]} {
             break
         }
     }
