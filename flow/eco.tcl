@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] eco_common.tcl]
 
-csirx_eco_extract 5_4_eco_before
+csirx_eco_read_spef 5_4_eco_before
 csirx_eco_figures "before the change (extracted)"
 
 remove_fillers

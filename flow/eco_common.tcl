@@ -1,15 +1,19 @@
 # Engineering change: extraction, figures, and routing the changed nets again
 source [file join [file dirname [info script]] .. scripts wire_shapes.tcl]
 
-# Extraction with the platform's rules, read for each corner as sign-off reads it (one SPEF
-# read for both corners left fast-corner hold a few picoseconds off)
+# Extraction with the platform's rules, in a session that writes no database: extract_parasitics
+# drops every patch of the detailed router's wires (run 27's ECO sessions extracted and then
+# wrote the block, and sign-off found 21,371 M2 minimum-area and 24,781 V1 enclosure misses on
+# the final block, run 28). flow/eco_extract.tcl calls this on a saved block, and the ECO
+# sessions read its SPEF for each corner, as sign-off reads it (one SPEF read for both corners
+# left fast-corner hold a few picoseconds off).
 proc csirx_eco_extract {name} {
-    if {![info exists ::csirx_eco_corner]} {
-        define_process_corner -ext_model_index 0 X
-        set ::csirx_eco_corner X
-    }
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+proc csirx_eco_read_spef {name} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
     }

@@ -17,9 +17,11 @@ close $file
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-csirx_eco_extract 5_4_eco_after
-csirx_eco_figures "after the change (extracted)"
 if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
 }
+# the block is written before its extraction, which drops the router's patches
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+csirx_eco_extract 5_4_eco_after
+csirx_eco_read_spef 5_4_eco_after
+csirx_eco_figures "after the change (extracted)"

@@ -18,7 +18,7 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
-csirx_eco_extract 5_4_eco_between
+csirx_eco_read_spef 5_4_eco_between
 csirx_eco_figures "after the first routing (extracted)"
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] grt_pre.tcl]

@@ -49,8 +49,8 @@ FLOW_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) flow/stations.tcl flow/sca
 FLOW_CTS_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) flow/cts_pre.tcl flow/cts_post.tcl
 FLOW_GRT_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) $(FLOW_CONFIG_ROUTE) flow/grt_pre.tcl flow/grt_post.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) $(FLOW_CONFIG_ROUTE) $(FLOW_CONFIG_DRT) flow/route_pre.tcl
-FLOW_ECO_INPUTS = $(FLOW_ROUTE_INPUTS) flow/eco.tcl flow/eco_round2.tcl flow/eco_drt.tcl flow/eco_finish.tcl flow/eco_common.tcl flow/grt_pre.tcl scripts/wire_shapes.tcl
-FLOW_FINAL_INPUTS = $(FLOW_ECO_INPUTS) flow/final_pre.tcl
+FLOW_ECO_INPUTS = $(FLOW_ROUTE_INPUTS) flow/eco.tcl flow/eco_extract.tcl flow/eco_round2.tcl flow/eco_drt.tcl flow/eco_finish.tcl flow/eco_common.tcl flow/grt_pre.tcl scripts/wire_shapes.tcl
+FLOW_FINAL_INPUTS = $(FLOW_ECO_INPUTS) flow/final_pre.tcl flow/gds_wires.tcl flow/gds_wires.py
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
 # so make compares content rather than dates.
@@ -124,7 +124,9 @@ $(FLOW_ROUTED): $(FLOW_GRT) $(FLOW_WORK)/route.stamp
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
 	$(ORFS_DRT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The change on the routed block: eco.tcl repairs on the block's own extraction, eco_drt.tcl
+# The change on the routed block: eco.tcl repairs on the block's own extraction (made by
+# eco_extract.tcl in a session that writes no database, since extraction drops the router's
+# patches), eco_drt.tcl
 # routes the changed nets in sessions of their own (up to three attempts, each releasing the
 # held nets that the one before named in a violation), eco_round2.tcl repairs again on the
 # extraction of the changed block, its nets are routed the same way, and eco_finish.tcl fills
@@ -138,20 +140,27 @@ eco_route = for attempt in 1 2 3; do \
 	done
 $(FLOW_ECO): $(FLOW_ROUTED) $(FLOW_WORK)/eco.stamp
 	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/6_*
+	$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) ECO_ODB=5_route ECO_SPEF=5_4_eco_before \
+		RUN_LOG_NAME_STEM=5_4_eco_extract_before run
 	$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
 	$(call eco_route,1)
+	$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) ECO_ODB=5_4_eco_r1 ECO_SPEF=5_4_eco_between \
+		RUN_LOG_NAME_STEM=5_4_eco_extract_between run
 	$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/eco_round2.tcl) RUN_LOG_NAME_STEM=5_4_eco_round2 run
 	$(call eco_route,2)
 	$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/eco_finish.tcl) RUN_LOG_NAME_STEM=5_4_eco_finish run
 	$(FLOW_SDC_BUILT) > $(FLOW_RESULTS)/5_4_eco.sdc
 
 # The stock final stage starts from a copy of 5_route.odb (6_1_fill, with no metal fill on this
-# platform); here it starts from the changed block.
+# platform); here it starts from the changed block. The GDS then gets the database's wire ends
+# that the DEF reader shortens (flow/gds_wires.py).
 $(FLOW_FINAL): $(FLOW_ECO) $(FLOW_WORK)/final.stamp
 	rm -f $(FLOW_RESULTS)/6_*
 	cp $(FLOW_ECO) $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS_DRT) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 	$(ORFS_DRT) do-gds
+	$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/gds_wires.tcl) RUN_LOG_NAME_STEM=6_2_gds_wires run
+	$(PYTHON_EXE) flow/gds_wires.py $(FLOW_GDS) $(FLOW_RESULTS)/6_wires.txt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 $(FLOW_GDS): $(FLOW_FINAL)
 	@test -f $@ || { echo "$@ is missing: run make final again after removing $(FLOW_FINAL)"; exit 1; }
