@@ -13,82 +13,82 @@
      - Fast mean
      - Fast max
    * - ``clk_core``
-     - 8175
-     - 283
-     - 349
-     - 467
-     - 171
-     - 203
-     - 294
+     - 8245
+     - 244
+     - 303
+     - 380
+     - 155
+     - 192
+     - 254
    * - ``p0_byte_clk``
-     - 841
-     - 186
-     - 201
-     - 247
-     - 105
-     - 113
-     - 157
-   * - ``p1_byte_clk``
-     - 841
-     - 190
-     - 209
-     - 232
-     - 106
+     - 840
+     - 168
+     - 181
+     - 185
+     - 100
+     - 109
      - 117
-     - 133
+   * - ``p1_byte_clk``
+     - 840
+     - 183
+     - 196
+     - 201
+     - 109
+     - 117
+     - 122
    * - ``p2_byte_clk``
-     - 841
-     - 187
-     - 207
-     - 216
-     - 106
-     - 116
-     - 121
-   * - ``p3_byte_clk``
-     - 841
+     - 840
+     - 171
      - 190
-     - 207
-     - 216
-     - 108
-     - 116
+     - 203
+     - 101
+     - 117
+     - 128
+   * - ``p3_byte_clk``
+     - 840
+     - 170
+     - 189
+     - 199
+     - 102
+     - 115
      - 125
    * - ``p4_byte_clk``
-     - 841
-     - 200
-     - 222
-     - 244
-     - 111
-     - 125
-     - 139
+     - 840
+     - 168
+     - 186
+     - 196
+     - 99
+     - 112
+     - 121
    * - ``p5_byte_clk``
-     - 841
-     - 199
-     - 217
-     - 230
-     - 111
-     - 122
-     - 129
-   * - ``p6_byte_clk``
-     - 841
-     - 192
-     - 213
-     - 238
+     - 840
+     - 182
+     - 205
+     - 220
      - 108
-     - 119
+     - 124
      - 135
+   * - ``p6_byte_clk``
+     - 840
+     - 180
+     - 194
+     - 203
+     - 106
+     - 116
+     - 123
    * - ``p7_byte_clk``
-     - 841
-     - 184
-     - 202
-     - 215
+     - 840
+     - 175
+     - 189
+     - 195
      - 103
-     - 114
-     - 125
+     - 113
+     - 121
    * - ``reg_clk``
-     - 809
-     - 225
-     - 259
-     - 283
-     - 137
-     - 154
-     - 165
+     - 808
+     - 215
+     - 237
+     - 336
+     - 134
+     - 151
+     - 244

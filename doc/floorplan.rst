@@ -199,8 +199,8 @@ Routing layers and reserved tracks
 Signals route on M2 to M7. M8 and M9 carry only power. The chip reserves every third M7 track
 over the block: the M7 grid starts 0.016 um from the die origin with a pitch of 0.064 um, and
 the tracks with index 0 mod 3 (x = 0.016 + 0.192 k um) are the chip's. Each of them carries a
-routing obstruction one wire wide (0.032 um) over the whole die height, 1,436 of the 4,307
-M7 tracks. Our own M7 shapes stay on the two tracks in between, where a 0.032 um wire keeps
+routing obstruction one wire wide (0.032 um) over the whole die height, 1,431 of the 4,293
+M7 tracks of the frozen outline. Our own M7 shapes stay on the two tracks in between, where a 0.032 um wire keeps
 the 0.032 um spacing to the chip's wire.
 
 ASAP7's M7 end-of-line rule (0.03 um beyond a line end narrower than 0.0375 um, over a window
@@ -216,7 +216,8 @@ LEF abstract
 ``make abstract`` writes the block's LEF abstract (``build/handoff/csirx.lef``) from the routed
 database with ``flow/abstract_lef.tcl``, and ``make lef`` copies it to ``lef/csirx.lef``, the
 copy that the chip-level routing trial reads. The script finds the outline, pins, supply
-straps and tracks by query. The figures below are from the routed block of run 13.
+straps and tracks by query. The figures below are from the final block of run 27 on the
+frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -224,15 +225,15 @@ straps and tracks by query. The figures below are from the routed block of run 1
    * - Item
      - Abstract
    * - macro
-     - ``csirx``, class BLOCK, origin 0 0, 275.616 x 138.780 um, no symmetry
+     - ``csirx``, class BLOCK, origin 0 0, 274.752 x 138.510 um, no symmetry
    * - signal pins
      - 875, each with the database's layer and rectangle (M5 on the south and north edges,
        M4 on the west edge)
    * - supply pins
-     - ``VDD`` (25) and ``VSS`` (26) on M9, the grid's 1.6 um straps from y = 1.071 to
-       137.709 um
+     - ``VDD`` (25) and ``VSS`` (25) on M9, the grid's 1.6 um straps from y = 1.071 to
+       137.439 um
    * - reserved tracks
-     - M7 at x = 0.016 + 0.192 k um from the block's origin, k = 0 to 1,435 (1,436 of 4,307
+     - M7 at x = 0.016 + 0.192 k um from the block's origin, k = 0 to 1,430 (1,431 of 4,293
        tracks)
    * - free band
      - 0.096 um centred on each reserved track over the whole height, which is the chip's
@@ -448,6 +449,13 @@ and via level inside each macro, which is how the drop per layer is read here.
      - 0.76%
      - port 0 ``u_ram_high`` (VDD), port 7 ``u_ram_low`` (VSS)
      - 0.73%, 0.64%
+   * - the same, in the full flow
+     - run 27, final
+     - sign-off's ir check (run 28)
+     - 0.84%
+     - 1.00%
+     - not in the check's node list
+     - 0.84%, 1.00% (a ``clk_core`` buffer, the unpack register file's clock buffer)
 
 The M9 pairs first started 1.9 um from the core's west edge and ended 6.7 um from its east
 edge, so port 7's ``u_ram_low`` stood wholly east of the last VSS strap and reached 1.03% on

@@ -116,8 +116,9 @@ port's delay to 0 from its own clock, with no uncertainty and no derate, and the
 read from the setup and hold slack. ``scan_en`` and ``scan_mode`` are constant in functional
 mode and the resets have no budget, so neither is compared.
 
-On run 13's block every view reads back, both modes' constraints read with no warning, and
-every port of both corners' models agrees with the flat block within 0.01 ps. The same timer
+On run 27's final block (as on run 13's) every view reads back, both modes' constraints read
+with no warning, and every port of both corners' models agrees with the flat block within
+0.01 ps. The same timer
 writes and reads the models, so this mostly guards against a view written from the wrong
 corner, extraction, constraints or clock setup.
 
@@ -252,8 +253,10 @@ height. M8 and M9 carry only power, and no signal of the block uses them.
 
 The block's static drop was measured by sign-off's ir check at the workload's power, 171 mW
 (run 15), with the register files at the specification's estimates of 1.5 and 2.5 mW. The
-committed grid was measured on run 15's routed block with its grid replaced (run 19). The top
-has the rest of the 2% budget of each rail.
+committed grid was measured on run 15's routed block with its grid replaced (run 19), and on
+run 27's final block in the whole sign-off run 28, whose figures the table gives (the worst
+node among the standard cells' supply pins, which the check's node list holds). The top has
+the rest of the 2% budget of each rail.
 
 .. list-table::
    :header-rows: 1
@@ -263,13 +266,13 @@ has the rest of the 2% budget of each rail.
      - Worst node
      - Left to the top
    * - ``VDD``
-     - 0.87% (6.09 mV)
-     - port 0's ``u_ram_high`` register file
-     - 1.13%
+     - 0.84% (5.87 mV)
+     - a clock buffer of ``clk_core`` at (196.9, 54.3) um
+     - 1.16%
    * - ``VSS``
-     - 0.76% (5.32 mV)
-     - port 7's ``u_ram_low`` register file
-     - 1.24%
+     - 1.00% (7.00 mV)
+     - the clock buffer of the unpack register file at (146.0, 83.7) um
+     - 1.00%
 
 Bus plan
 --------
@@ -287,7 +290,8 @@ is left empty for the chip's routes.
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures are from the routed block of run 13 and its abstract (``lef/csirx.lef``).
+The figures are from the final block of run 27 and its abstract (``lef/csirx.lef``), with run
+13's beside them. The frozen outline has 1,431 reserved M7 tracks (run 13's outline had 1,436).
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +299,7 @@ The figures are from the routed block of run 13 and its abstract (``lef/csirx.le
    * - Item
      - Value
    * - reserved tracks
-     - M7, 0.192 um pitch, the first 0.016 um from the block's origin, 1,436 tracks
+     - M7, 0.192 um pitch, the first 0.016 um from the block's origin, 1,431 tracks
    * - free band in the abstract
      - 0.096 um centred on each track, over the whole height
    * - obstructed in the abstract
@@ -332,15 +336,20 @@ band covered and passes only when the trial fails on that track's net.
 .. list-table::
    :header-rows: 1
 
-   * - Result on the routed block of run 13 (run 23)
-     - Value
+   * - Result
+     - Final block of run 27 (abstract of run 27)
+     - Routed block of run 13 (run 23)
    * - detailed-routing violations
      - 0
+     - 0
    * - crossing nets on their own track over the whole block
+     - 1,431 of 1,431
      - 1,436 of 1,436
    * - block supply pins under a top strap
+     - 50 of 50
      - 51 of 51
    * - run time and peak memory, two threads
+     - 21 minutes, 2.4 GB (with a sign-off run on the machine)
      - 15 minutes, 2.5 GB
 
 .. image:: ../runs/top_trial.png
@@ -359,15 +368,17 @@ These figures rest on estimates:
 Open items
 ----------
 
-The pin, clock insertion and scan tables, and the read-back figures, come from run 13's routed
-block, the last one routed. ``make integration-figures`` writes the tables again from the final
-database, and ``make check-handoff`` reads the views again. The sign-off pending list holds the
-block's open items, each with its figure and run: setup at the slow corner, hold on scan input
-paths, slew, port buffers on three scan inputs, static drop and one DRC rule as run 15 measured
-them before the macro grid, clock-pin slew, and the rtl check against the final netlist. The
-drop in the table above is the macro grid's, which the full flow has not yet run through.
+The pin, clock insertion and scan tables, and the read-back figures, come from run 27's final
+block (``make integration-figures``, ``make check-handoff``). The sign-off pending list holds
+the block's open items, each with its figure and run: port skew of ``clk_core`` at the slow
+corner, one synchronizer first stage at the end of a scan chain, eight GDS wire ends, and the
+routing and DRC markers where the ECO stage's extraction dropped the router's patches (sign-off
+run 28). The flow has been changed at each of these causes but the port skew's; no block
+has been through the changed flow yet, and the views will be written again from the next
+final block.
 
 On run 13's block each scan output of the byte and register chains is driven by one buffer
 over a long wire to the west edge (``scan_out[23]``: 59 fF, a 539 ps transition at the pin at
 the slow corner), and ``scan_en`` settles only near the end of a shift period (section Scan).
-Both reach the top, and both are read again on the final block.
+Both reach the top. On run 27's final block sign-off's electrical check finds no pin over a
+slew or capacitance limit (run 28).

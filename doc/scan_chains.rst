@@ -11,103 +11,103 @@
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
      - ``clk_core``
-     - 508
+     - 512
    * - 1
      - ``scan_in[1]`` to ``scan_out[1]``
      - ``clk_core``
-     - 508
+     - 513
    * - 2
      - ``scan_in[2]`` to ``scan_out[2]``
      - ``clk_core``
-     - 509
+     - 513
    * - 3
      - ``scan_in[3]`` to ``scan_out[3]``
      - ``clk_core``
-     - 508
+     - 513
    * - 4
      - ``scan_in[4]`` to ``scan_out[4]``
      - ``clk_core``
-     - 509
+     - 513
    * - 5
      - ``scan_in[5]`` to ``scan_out[5]``
      - ``clk_core``
-     - 508
+     - 512
    * - 6
      - ``scan_in[6]`` to ``scan_out[6]``
      - ``clk_core``
-     - 509
+     - 513
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
      - ``clk_core``
-     - 508
+     - 513
    * - 8
      - ``scan_in[8]`` to ``scan_out[8]``
      - ``clk_core``
-     - 508
+     - 513
    * - 9
      - ``scan_in[9]`` to ``scan_out[9]``
      - ``clk_core``
-     - 509
+     - 513
    * - 10
      - ``scan_in[10]`` to ``scan_out[10]``
      - ``clk_core``
-     - 508
+     - 512
    * - 11
      - ``scan_in[11]`` to ``scan_out[11]``
      - ``clk_core``
-     - 509
+     - 513
    * - 12
      - ``scan_in[12]`` to ``scan_out[12]``
      - ``clk_core``
-     - 508
+     - 513
    * - 13
      - ``scan_in[13]`` to ``scan_out[13]``
      - ``clk_core``
-     - 509
+     - 513
    * - 14
      - ``scan_in[14]`` to ``scan_out[14]``
      - ``clk_core``
-     - 508
+     - 513
    * - 15
      - ``scan_in[15]`` to ``scan_out[15]``
      - ``clk_core``
-     - 509
+     - 513
    * - 16
      - ``scan_in[16]`` to ``scan_out[16]``
      - ``p0_byte_clk``
-     - 836
+     - 835
    * - 17
      - ``scan_in[17]`` to ``scan_out[17]``
      - ``p1_byte_clk``
-     - 836
+     - 835
    * - 18
      - ``scan_in[18]`` to ``scan_out[18]``
      - ``p2_byte_clk``
-     - 836
+     - 835
    * - 19
      - ``scan_in[19]`` to ``scan_out[19]``
      - ``p3_byte_clk``
-     - 836
+     - 835
    * - 20
      - ``scan_in[20]`` to ``scan_out[20]``
      - ``p4_byte_clk``
-     - 836
+     - 835
    * - 21
      - ``scan_in[21]`` to ``scan_out[21]``
      - ``p5_byte_clk``
-     - 836
+     - 835
    * - 22
      - ``scan_in[22]`` to ``scan_out[22]``
      - ``p6_byte_clk``
-     - 836
+     - 835
    * - 23
      - ``scan_in[23]`` to ``scan_out[23]``
      - ``p7_byte_clk``
-     - 836
+     - 835
    * - 24
      - ``scan_in[24]`` to ``scan_out[24]``
      - ``reg_clk``
-     - 807
+     - 806
 
 From a change at its pin, the last load of each test control settles after:
 
@@ -120,10 +120,10 @@ From a change at its pin, the last load of each test control settles after:
      - Slow (ps)
      - Fast (ps)
    * - ``scan_en``
-     - 16500
-     - 4476
-     - 2705
+     - 16588
+     - 4667
+     - 2854
    * - ``scan_mode``
      - 26
-     - 362
-     - 336
+     - 311
+     - 195

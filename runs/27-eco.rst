@@ -114,6 +114,11 @@ again from the same ECO result; the sign-off run that had started was stopped.
 Weaknesses seen and left
 ------------------------
 
+- Found by the sign-off run 28: the stage's sessions extracted the block and then wrote it, and
+  ``extract_parasitics`` drops every patch of the router's wires, so the final block has 2,311
+  of run 26's 161,619 (routing and DRC markers in run 28). The stage now extracts in sessions
+  that write no database (commit e358260).
+
 - The first repair round's repairs see no parasitics on the nets they create or change
   (EST-0027, "no estimated parasitics"): the extraction of the block holds for every other
   net. The second round repairs on the extraction of the changed block for that reason.

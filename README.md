@@ -6,68 +6,66 @@ engine decodes and checks packets, keeps 128 per-channel contexts in SRAM macros
 RAW8 to RAW16, YUV422 8-bit and RGB888 onto a 256-bit AXI4-Stream output. It is one flat
 ASAP7 block with 22 register-file macros and full scan.
 
-<img src="runs/route26.png" width="360" alt="routed block">
+<img src="runs/final27.png" width="360" alt="final block">
 
-The picture is the routed block of run 26 (this version's RTL) on the frozen outline: the 16 FIFO macros along the
-south port tiles, the six context macros in the middle row, the engine around them and the
-output stage under the north edge.
+The picture is the final block of run 27 (this version's RTL, run 26's routing after the ECO
+and final stages) on the frozen outline: the 16 FIFO macros along the south port tiles, the six
+context macros in the middle row, the engine around them and the output stage under the north
+edge.
 
 ## Targets and results
 
-Four sets of figures stand in this table, and the run column says which. The sign-off
-figures come from run 13's routed block (RTL of commit 438b96c, flow of commit 3592210) and the
-whole sign-off run 15 on it (`signoff run signoff/csirx.toml -j 5 --record`, 58 minutes,
-`runs/signoff.csv`), with the own checks of `make signoff` on that block. The layout figures of
-this flow come from run 24, the routing of the frozen outline with the RTL and flow of commit
-cc852c3, measured by the flow and by our scripts on the routed database and its extraction;
-its ECO stage was stopped in its routing, so it has no final database, GDS or sign-off run.
-Run 26 routed this version's RTL with the flow of commit 7360278 (runs/26-route.rst); its
-figures stand beside run 24's where they were measured, and its ECO stage, final database and
-sign-off run are still to come.
-The function figures are this version's (`make bench`, signoff's gatesim and rtl checks on
-this version's synthesis, run 22, and `make mutants` in a clean clone, runs 20 and 24), and
-the hand-off figures come from run 13's routed block (runs 23 and 24). Sign-off's timing is on
-its own extraction at SS, TT and FF, in both modes, with 5% OCV, the 10% macro derate and
-uncertainty; the register files have a typical view only, so paths through them are
-estimates.
+The sign-off figures come from run 28, the whole sign-off run (`make signoff
+SIGNOFF_ARGS="--record -j 5"`, whose last step is `signoff run signoff/csirx.toml --record -j
+5`, `runs/signoff.csv`) on the final block of run 27: this version's RTL, routed in run 26 with
+the flow of commit 7360278, then the ECO and final stages of commit 6a1f035 (runs/27-eco.rst,
+runs/28-signoff.rst). Two later commits (f7a4e67, e358260) change the flow where run 28
+found misses: the scan stitcher's synchronizer rule at placement, the ECO stage's extraction
+sessions, and the GDS's wire ends at the final stage; no block has been through them yet. Layout figures beside them come from runs 24 and 26, measured
+by the flow and by our scripts. The function figures are this version's (`make bench`, run 20;
+`make mutants` in clean clones, runs 20 and 24; sign-off's bench, gatesim, coverage, mutants
+and rtl checks in run 28), and the hand-off figures come from run 27's final block (`make
+handoff`, `check-handoff`, `check-abstract`, `top-trial`). Sign-off's timing is on its own
+extraction at SS, TT and FF, in both modes, with 5% OCV, the 10% macro derate and uncertainty;
+the register files have a typical view only, so paths through them are estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| core clock 889 ps, setup | no negative slack at sign-off | -18.2 ps at SS in `func` on 10 engine endpoints (run 15); routed block of run 24 on its extraction: -58.1 ps, TNS -1,081 ps, on the engine's per-port CRC registers, after +10.3 ps on the global router's estimate; the ECO stage's repair did not reach a routed result; routed block of run 26 (this version) on its extraction: -13.7 ps, TNS -142 ps, same registers | run 15; runs 24 and 26 | open |
-| hold | no negative slack at every corner | -1.7 to -5.8 ps on `scan_in` paths (run 15); -4.1 ps at FF on one scan input of the routed block of run 24, every other group +1.1 ps or more; +2.8 ps on run 26's routed block | run 15; runs 24 and 26 | open |
-| slew | Liberty's and the SDC's limits | 52 to 58 pins, almost all on the unbuffered `scan_mode` net (run 15); 39 pins on the routed block of run 24, worst 339 ps against 320 in the read merge, `scan_mode` no longer among them; 6 pins on run 26's, worst 332 ps | run 15; runs 24 and 26 | open |
-| port buffers | a buffer at every switching port | `scan_in[18]` to `[20]` without one (run 15); the ECO stage found no input of run 24's routed block without one | run 15; run 24 | open until signed off |
-| sustained engine rate | at least 128 Gbps | 141.0 Gbps | `make bench`, run 20 | met |
-| RAW8 engine rate | stated per lane count | 141.2 Gbps at 16 lanes | `make bench`, run 20 | measured |
-| grant to first beat at the engine | at most 6 cycles | 5 (`PERF_LATENCY`, every event but those after `m_axis_tready` was low) | `make bench`, run 20 | met |
-| engine input to output port | at most 9 cycles | 8 (same counter) | `make bench`, run 20 | met |
+| core clock 889 ps, setup | no negative slack at sign-off | +9.71 ps at SS in `func` (`u_engine/port_crc_value[4][1]`), every corner and mode met; the routed block before its ECO stage read -13.7 ps, TNS -142 ps on its own extraction (run 26), run 15's block -18.2 ps | run 28 | met |
+| hold | no negative slack at every corner | +6.07 ps at FF (a FIFO macro's address input), +10.0 ps at SS, +10.4 ps at TT, both modes | run 28 | met |
+| slew | Liberty's and the SDC's limits | no pin over a slew, capacitance or fanout limit at any corner (6 pins over on run 26's routed block before its ECO stage) | run 28 | met |
+| port buffers | a buffer at every switching port | every digital port has one | run 28 | met |
+| sustained engine rate | at least 128 Gbps | RTL 141.0 Gbps; final netlist 141.04 to 141.07 Gbps (gate-level workload runs from three random starts and from all ones) | RTL: `make bench`, run 20; final netlist: sign-off's gatesim, run 28 | met |
+| RAW8 engine rate | stated per lane count | 141.2 Gbps at 16 lanes on RTL; 141.03 to 141.21 Gbps on the final netlist | run 20; run 28 | measured |
+| grant to first beat at the engine | at most 6 cycles | 5 on RTL and on the final netlist (`PERF_LATENCY`, every event but those after `m_axis_tready` was low) | run 20; run 28 | met |
+| engine input to output port | at most 9 cycles | 8 on RTL and on the final netlist (same counter) | run 20; run 28 | met |
 | bench runs | all pass | all 12 runs pass, 24 of 24 items, the directed run of the engine review included | `make bench`, run 20 | met |
-| gate-level bench | all pass on synthesized and final netlists | all 12 runs pass on this version's synthesized netlist from three random starts and from all ones (24 of 24 items); the final netlist of this version waits for the full run (22 of 22 on run 13's, run 15) | run 22; run 15 | met on the synthesized netlist |
+| gate-level bench | all pass on synthesized and final netlists | every run passes on the synthesized netlist and on run 27's final netlist, from three random starts and from all ones (24 of 24 items) | run 28 | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 caught, one of each proved equivalent by the tool; survivors: a reset value in the west merge station, and in control a stuck-at in the byte side's skip logic and one on the head beat's long-packet flag | `make mutants` in clean clones, runs 20 and 24 | met |
 | coverage | 90% of lines and branches | 99.0% of lines, 99.0% of branches | `make mutants` in clean clones, runs 20 and 24 | met |
 | standard cells | about 78,000 (estimate), at most 100,000 | 80,160 after synthesis of this version (80,245 before the step table's last entries were defined, 78,358 for RTL 438b96c) | run 22 | met |
 | `PIXEL_LANES` | 12 to 16 | 16, the only value the RTL accepts: 12 is refused at elaboration (`make check-lanes`), since below 16 the grant bound would fail without the plan's burst-deep buffer | this version | set |
 | die area | 37,650 to 38,060 um2 | 38,056 um2 (274.752 x 138.51 um), the frozen outline, now in the flow | run 19 | met |
 | macros | 16 x 64x64 and 6 x 128x64, 5,431 um2 | 22, 5,431 um2, pins on the M4 tracks and off the M5 tracks at the floorplan (`make check-floorplan`, which fails on a macro moved off them) | run 19 | met |
-| utilization | 50% at the start of placement | 46.7% of the frozen outline at placement of RTL cc852c3, 51.4% routed (run 24); 47% placed and 51.6% routed for this version (run 26) | run 21; runs 24 and 26 | met |
-| SLVT share | at most 32% of cells | 16.3% at placement, 18.9% routed (run 24); 18.3% routed for this version (run 26) | run 21; runs 24 and 26 | met |
-| scan | 16 chains on clk_core, one per byte clock, one on reg_clk | 25 chains, 15,630 flops; every chain of the final netlist flushes, and chain 18 alone fails when cut | `make scan-flush`, `scan-flush-broken` (run 13's block) | met |
-| reserved M7 tracks, pins, macros, keep-outs | as planned | no shape on a reserved M7 track in the routed databases of runs 24 and 26; the check fails, naming the wire, on a planted one (run 13's block) | `check_floorplan.tcl` on the routed databases of runs 24 and 26; `make check-routed-broken` | met |
-| placement, macros, grid | sign-off checks | pass on the routed block | run 15 | met |
-| constraints, port skew, clock slew | sign-off checks | sdc, constrained, exceptions and port skew pass; clock-pin slew fails on 66 pins at TT (run 15); the new trees reach no clock pin later than 60 ps from the mean in the trial, 13 leaf pins over 60 ps on estimates | run 15; run 18 | open |
-| clock trees | clk_core about 300 ps, every register within 60 ps of the mean; byte clocks under 150 ps; fewer hold cells | routed and extracted, slow corner: clk_core 258 to 380 ps (mean 317, 3 sinks more than 60 ps from it), byte clocks 185 to 211 ps mean, reg_clk 24 sinks more than 60 ps from its mean, 6,001 hold cells (run 13's tree on estimates: 347 to 519 ps, 228 to 247 ps, 6,453) | run 24 | open |
-| crossings, structure, size, equiv | sign-off checks | pass on the final netlist | run 15 | met |
+| utilization | 50% at the start of placement | 47% placed, 51.6% routed and final (this version, runs 26 and 27) | runs 26 and 27 | met |
+| SLVT share | at most 32% of cells | 18.3% of the final block's cells | `make check-routed`, run 27 | met |
+| scan | 16 chains on clk_core, one per byte clock, one on reg_clk | 25 chains, 15,691 scan flops; every chain of run 27's final netlist flushes, and chain 18 alone fails when cut | `make scan-flush`, `scan-flush-broken` in run 28 | met |
+| reserved M7 tracks, pins, macros, keep-outs | as planned | no shape on a reserved M7 track in the final database of run 27 (and the routed ones of runs 24 and 26); the check fails, naming the wire, on a planted one | `make check-routed`, `check-routed-broken` on run 27's final block | met |
+| placement, macros, grid | sign-off checks | pass on run 27's final block | run 28 | met |
+| constraints, port skew, clock slew | sign-off checks | sdc, constrained and exceptions pass; no clock pin over the slew limit; port skew fails in `func` at SS on `clk_core`: 45.9 ps against 44.45 ps, 22 of 360 port registers (the output registers arrive at about 252 ps against a mean of 298) | run 28 | open: port skew |
+| clock trees | clk_core about 300 ps, every register within 60 ps of the mean; byte clocks under 150 ps; fewer hold cells | final block, slow corner on the hand-off SPEF: clk_core 244 to 380 ps, mean 303 ps (the latest 77 ps past the mean); byte clocks 181 to 205 ps on average; reg_clk 215 to 336 ps (`doc/clock_insertion.rst`) | `make integration-figures`, run 27's final block | open: spread and byte clocks |
+| crossings, structure, size, equiv | sign-off checks | structure, size and equiv pass on the final netlist; crossings fails on one synchronizer whose first stage ends scan chain 5 and so also feeds `scan_out[5]` (the stitcher's rule missed synchronizers not named `*_sync`; fixed in the stitcher since) | run 28 | open: crossings |
 | global routing | no overflow | no overflow (this version's RTL) | run 26 | met |
-| detailed routing | no violation | 0 violations after 7 iterations, 3 h 50 min on 14 threads, 37.5 GB (this version's RTL) | run 26 | met |
-| RTL against the final netlist | sign-off's rtl check | every item passes on this version's synthesized netlist in about 11 minutes: 15,656 of 15,818 registers and 3,180 of 3,180 macro inputs proved, the other 162 registers (CRC and two header-decode registers) without a difference in 64 random runs; not yet run on a routed block of this version | run 22 | met on the synthesized netlist |
-| LVS | no open, short or port miss | pass | run 15 | met |
-| DRC | no marker of the flow's deck | 46 markers of V7.M7.EN.1 at the M7 strap ends (run 15); the new grid runs the M7 straps to the die's edges, and the deck finds none on them | run 15; run 19 | open |
-| router's checker, opens, shorts | none | pass | run 15 | met |
-| power, IR drop | IR drop at most 2% of the supply | 171 mW on the workload; VDD 2.57%, VSS 2.27% at a FIFO macro (run 15); with the macro grid put into run 15's routed block, sign-off's ir check reads 0.87% and 0.76% | run 15; run 19 | open |
-| bus plan | stations, runs, layers as planned | routed blocks of runs 24 and 26: every segment keeps to the plan but one, the merge station of ports 4 to 7 to the engine input, with three repeaters on a path where the plan allows two (buffers of the repair at global routing); the ECO stage's bus step takes run 26's seven such paths back to two, and the report then passes on placement figures | `scripts/bus_report.tcl`, runs 24 and 26 | open |
-| LEF abstract | the reserved tracks marked | every reserved M7 track (1,436) free in a 0.096 um band over the whole block, the rest of M1 to M8 obstructed; its check against database and GDS passes and fails, naming the track, with one track covered | `make check-abstract`, `check-abstract-broken` (run 13's block), run 23 | met on run 13's block |
-| the top routes over the block unchanged | no violation, every net on its track | 0 violations, 1,436 of 1,436 crossing nets on their tracks, 51 of 51 M9 supply pins under a top strap; fails on the covered track | `make top-trial`, `top-trial-broken`, run 23 | met on run 13's block |
-| hand-off views | each read back by the tool that uses it | GDS, LEF, netlist, SPEF and both modes' SDC read back; each port of the slow and fast Liberty within 0.01 ps of the flat block (tolerance 5 ps or 2%); fails on a model with one arc moved | `make check-handoff`, `check-handoff-broken` (run 13's block) | met on run 13's block |
+| detailed routing | no violation | 0 violations after 7 iterations, 3 h 50 min on 14 threads, 37.5 GB (run 26); the ECO stage's changed nets (141 and 4 in its two rounds) routed to 0 violations (run 27); sign-off's routing check on the final block fails: about 31,800 markers, almost all minimum area and corner spacing, since the ECO stage's extraction dropped every patch of the router's wires (fixed in the stage since) | runs 26, 27 and 28 | open |
+| RTL against the final netlist | sign-off's rtl check | every item passes (7 of 7) on the final netlist of run 27 | run 28 | met |
+| LVS | no open, short or port miss | every net, pin and port traced from the GDS as the database gives it; the GDS-against-database item fails on 8 M2 wire ends 6 nm shorter in the GDS (inside the flops' M2 pins), which the final stage now mends (lvs passes on run 27's GDS so mended) | run 28 | open: GDS wire ends |
+| DRC | no marker of the flow's deck | V7.M7.EN.1 gone; M2.S.6 161, M3.S.6 1,145, V1.M2.EN.2 24,781 and V1.S.3 4 markers on 79 of 392 windows, from the router's patches that the ECO stage's extraction dropped | run 28 | open |
+| router's checker, opens, shorts | none | the detailed router ends with no violation (runs 26 and 27); sign-off's routing check fails as in the row above | runs 26 to 28 | open |
+| power, IR drop | IR drop at most 2% of the supply | 174.6 mW on the workload (sign-off's power check, register files at the specification's estimates); static drop VDD 0.84%, VSS 1.00% at the workload's power with the macro grid | run 28 | met |
+| bus plan | stations, runs, layers as planned | the final block keeps to the plan on every segment; the ECO stage took the seven paths of the east merge station back to two repeaters (runs 24 and 26 had three) | `make bus-report` on run 27's final block | met |
+| LEF abstract | the reserved tracks marked | every reserved M7 track (1,431 on the frozen outline) free in a 0.096 um band over the whole block, the rest of M1 to M8 obstructed; its check against database and GDS passes on run 27's final block, and fails, naming the track, with one track covered | `make lef`, `check-abstract`, `check-abstract-broken` on run 27's final block | met |
+| the top routes over the block unchanged | no violation, every net on its track | 0 violations, 1,431 of 1,431 crossing nets on their tracks, 50 of 50 M9 supply pins under a top strap over run 27's abstract (1,436 and 51 of 51 over run 13's); fails on the covered track | `make top-trial` (run 27's abstract), `top-trial-broken` (CI) | met |
+| hand-off views | each read back by the tool that uses it | GDS, LEF, netlist, SPEF and both modes' SDC read back (both SDC with no warning); each port of the slow and fast Liberty within 0.01 ps of the flat block (tolerance 5 ps or 2%); the check failed on a model with one arc moved on run 13's block, and was not run so on run 27's | `make handoff`, `check-handoff` on run 27's final block; `check-handoff-broken` on run 13's | met |
 
 ## What is closed and what is open
 
@@ -75,48 +73,49 @@ Closed: the full RTL of every unit at full size, with the engine review's four f
 answered (E1, E3, E4 fixed, E2 not reproduced) and frozen again at this version; the testbench
 and its reference model with the review's directed run; the Murphi models; the constraints of
 both modes; scan stitching by location with its flush simulation on the final netlist; the
-flow to a routed GDS with no router violation (run 13) and one whole `signoff run` on it (run
-15, 22 checks pass); the frozen outline routed with the macro grid, the new trees and the
-layer adjustments to no router violation (run 24). For the hand-off: the LEF abstract with the
-reserved tracks and its check, the chip-level routing trial over it (CI runs it), `make
-handoff` with every view read back (`make check-handoff`), and the integration notes, all
-shown on run 13's routed block (runs 23 and 24).
+flow to GDS on the frozen outline with the macro grid, the new trees, the layer adjustments
+and the ECO stage (runs 26 and 27); on that final block in the whole sign-off run 28, setup,
+hold, slew, port buffers, IR drop, power, the rtl check, equivalence, the gate-level bench with
+the workload's rate and both latency bounds on the final netlist, and the bus plan. For the
+hand-off: the LEF abstract with the reserved tracks and its check, the chip-level routing trial
+over it (CI runs it), `make handoff` with every view read back (`make check-handoff`), and the
+integration notes, all from run 27's final block.
 
 Open:
 
-- The block is not signed off: run 15 ended SIGNOFF FAIL, and no block of this flow has been
-  through a sign-off run. The misses are the rows of `signoff/pending` (setup, hold, slew, port
-  buffers, clock-pin slew, IR drop, one DRC rule, the bus plan), with run 24's figures where it
-  measured them.
-- Setup on the routed block of run 24 is -58.1 ps on its extraction, 70 ps of it the skew
-  between two clones of the engine's pipeline gate. The global routing stage printed +10.25 ps
-  after its setup repair but ended at -31.6 ps on that path after the hold repair and
-  legalization that followed. The stage now repairs both again at its end and prints the
-  figures of the database it writes (`flow/grt_post.tcl`, tried only in a session of its own on
-  run 24's database); balancing the clone groups comes next.
-- The ECO stage now routes the changed nets with every other routed net held as fixed special
-  wiring (run 25): the router's incremental mode, tried first, would have taken about three
-  hours a pass on this block, while the held nets left 20 changed nets to route clean in
-  about four minutes. Its trials fixed the two faults of run 16's attempt (the router's crash
-  on the earlier pin access, and the held nets' lost wires); its release of held nets that a
-  violation names, and the whole stage to its end, have not yet run on a block. The stage also
-  takes the bus paths back to the bus plan's repeater count (seven paths of the east merge
-  station had three repeaters after global routing in run 26), and its second round repairs
-  slew and setup as well as hold on the changed block's extraction.
-- Run 26 routed this version's RTL (below); its ECO stage, final stage, hand-off and sign-off
-  run come next from the routed database in the build folder. Detailed routing of the whole
+- The block is not signed off: run 28 ended SIGNOFF FAIL (21 checks passed; ir, slack and electrical failed only on pending rows that had nothing left under them, now removed). Its misses, each a row of
+  `signoff/pending` with its figure and cause:
+  - port skew of `clk_core` at SS in `func`: 45.9 ps against 44.45 ps on 22 of 360 port
+    registers; the tree builder does not balance the output registers against the rest;
+  - crossings: the first stage of one synchronizer (`u_regs.u_core_cfg_request`) ends scan
+    chain 5 and so also feeds `scan_out[5]`. The stitcher kept first stages off chain ends
+    only for synchronizers named `*_sync`; it now keeps every one off (`flow/scan_stitch.tcl`),
+    which takes a new run from placement;
+  - lvs, GDS against database: eight M2 wire ends are 6 nm shorter in the GDS than in the
+    database, where the router ended a wire with a zero-extension piece that KLayout's DEF
+    reader takes as the end; each lies inside the M2 pin of the flop it reaches. The final
+    stage now adds the database's wire ends to the GDS (`flow/gds_wires.py`; on a copy of run
+    27's GDS it added 11 pieces, at most 18 nm);
+  - routing and DRC: about 31,800 markers of sign-off's routing check and 26,091 of the DRC
+    deck (79 of 392 windows), almost all minimum area, corner spacing and V1 enclosure on M2
+    and M3. The ECO stage extracted the block in sessions that then wrote it, and
+    `extract_parasitics` drops every patch of the router's wires (161,619 RECT entries in run
+    26's routed DEF, 2,311 after the first ECO session). The stage now extracts only in
+    sessions that write no database (`flow/eco_extract.tcl`).
+- The two flow changes above have not run through a whole flow. Detailed routing of the whole
   block takes about 3 h 50 min on 14 threads, so a full `make signoff` from an empty build
-  folder spans more than one working session.
-- The byte clocks reach their registers at 185 to 211 ps on average (run 24), against an aim
-  of under 150 ps; trees of our own with the gates on the first level are the next step.
-- The hand-off figures, the committed abstract (`lef/csirx.lef`) and the integration notes'
-  tables come from run 13's routed block. `make lef`, `make handoff` and `make
-  integration-figures` write them again from the final database, and sign-off holds the
-  committed abstract equal to the one built. The Liberty models carry no OCV derate, and
-  OpenROAD's global router sees no capacity on the reserved tracks, so the chip's nets over the
-  block need guides of its own (integration notes, section Reserved tracks).
-- The final netlist's workload figures (rate and both latency bounds from the gate-level
-  bench) wait for a final netlist of this flow.
+  folder, which release 1.0 needs, spans more than one working session.
+- The clock trees: `clk_core` reaches its registers at 244 to 380 ps (mean 303 ps, the latest
+  77 ps past it) and the byte clocks at 181 to 205 ps on average, against aims of 60 ps and
+  150 ps (run 27's final block). Trees of our own for the byte clocks and a balancing step for
+  the pipeline gate's copies and the port registers are the next steps; a balancing trial at
+  the tree stage (run 26's record) cost 9 ps of setup and 31 ps of hold before repair.
+- The ECO stage's first repairs see no parasitics on the nets they create or change (the
+  second round repairs on the extraction of the changed block); held clock nets lose their
+  non-default spacing while the changed nets route (run 25).
+- The Liberty models carry no OCV derate, and OpenROAD's global router sees no capacity on the
+  reserved tracks, so the chip's nets over the block need guides of its own (integration
+  notes, section Reserved tracks).
 - Three mutants survive (run 20, and the same three in run 24's clean clone), each with a
   written argument in the run record that it changes nothing a port shows, but no proof: a
   reset value of the west merge station that is overwritten before use, a stuck-at in the byte
@@ -126,9 +125,6 @@ Open:
   so the per-event latency comes from the RTL's own counter (`PERF_LATENCY`), read after each
   directed sequence; the bench's port-level spacing check alone does not catch a missing read
   gap.
-- The rtl check treated the RTL's undefined step-table entries as values of its own rather
-  than as matching either value, and paired merged equal flops differently from run to run
-  (run 22); the RTL now defines every entry and synthesis keeps those flops apart.
 
 ## RTL freeze and outline
 
@@ -145,7 +141,7 @@ give 634 sites by 507 rows; the outline stays as frozen and the starting utiliza
 by about one point.
 
 The sign-off command is `signoff`; only SIGNOFF PASS is signed off, and no run has given it
-(run 15: SIGNOFF FAIL).
+(run 28: SIGNOFF FAIL).
 The block is flat, so sign-off's own timing, on the flat layout, is its flat timing; there is
 no hierarchy whose timing a separate script would have to join.
 
@@ -161,7 +157,7 @@ platform (`$FLOW_HOME`), KLayout, and rumur for `make model`.
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make mutants` | the same with the mutants and coverage checks (run by CI) |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, each stage from the saved stage before, rerun when its inputs' content changes; `eco` is the scripted change on the routed block (`flow/eco.tcl`), which `final` reads |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow, each stage from the saved stage before, rerun when its inputs' content changes; `eco` is the scripted change on the routed block (`flow/eco.tcl`, `eco_drt.tcl` for each detailed routing attempt in a session of its own, `eco_round2.tcl`, `eco_finish.tcl`), which `final` reads; `final` also gives the GDS the database's wire ends (`flow/gds_wires.py`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-lanes` | the top must refuse 12 pixel lanes at elaboration and accept 16 |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
