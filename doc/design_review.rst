@@ -94,9 +94,10 @@ First review
        the north.
      - medium
      - Output and read buses north on M5 and unreserved M7.
-     - the bus plan (doc/bus_plan.rst) and its comparison ``make bus-report``; run so far
-       only on run 02's placed database (older netlist), where three segments exceeded
-       their planned runs; not yet on a routed block
+     - the bus plan (doc/bus_plan.rst) and its comparison ``make bus-report``: three
+       segments exceeded their planned runs on run 02's placed database (older netlist) and
+       four of seven on run 13's routed block; the report passes on run 27's final block
+       (run 28)
 
 Second review
 -------------

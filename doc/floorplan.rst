@@ -560,6 +560,17 @@ a warning, which happened to one clock gate in a trial (run 12). The constraints
 again with ``::clock_tree_built`` set, so the port budgets follow the tree, before setup and
 hold repair.
 
+Sign-off holds every register on a port path within 5% of the period of its clock's mean
+latency (44.45 ps for ``clk_core``). The copies of the output stage's gate got trees a level
+apart, and run 28 missed that limit by 1.4 ps on the output registers. ``flow/cts_post.tcl``
+therefore finds the port registers (traced from each data port through logic to the first
+registers) and puts each one that lies more than 1.35% of the period ahead of the port
+registers' mean behind a new leaf buffer, in rounds until none does (run 29: 378 registers of
+``clk_core``, 290 to 361 ps before and 337 to 361 ps after, 72 buffers). It measures against
+the port registers' own mean, where sign-off takes the mean of all the clock's registers; on
+run 29's globally routed block the port registers lie 10 to 35 ps after the latter on
+placement estimates.
+
 With the stock settings (runs 12 and 13), ``clk_core`` reached its registers 370 to 500 ps
 after the pin at the slow corner on the routed block, the byte clocks 210 to 285 ps. On a
 trial placement with the settings above, ``clk_core`` reaches them at 280 to 367 ps and the
