@@ -373,9 +373,9 @@ block (``make integration-figures``, ``make check-handoff``). The sign-off pendi
 the block's open items, each with its figure and run: port skew of ``clk_core`` at the slow
 corner, one synchronizer first stage at the end of a scan chain, eight GDS wire ends, and the
 routing and DRC markers where the ECO stage's extraction dropped the router's patches (sign-off
-run 28). The flow has been changed at each of these causes but the port skew's; no block
-has been through the changed flow yet, and the views will be written again from the next
-final block.
+run 28). The flow has been changed at each of these causes (the port skew's by a balance of
+the port registers at the clock-tree stage); run 29 has taken a block through the changed flow
+to detailed routing, and the views will be written again from its final block.
 
 On run 13's block each scan output of the byte and register chains is driven by one buffer
 over a long wire to the west edge (``scan_out[23]``: 59 fF, a 539 ps transition at the pin at

@@ -41,3 +41,6 @@ run,netlist,outline_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 26-route,commit 7360278,272.6x136.4,detailed routing (own extraction before ECO),-13.7,-142,2.8,0,0,,51.6,18.3,230
 27-eco,commit f2ebd6e,272.6x136.4,ECO stage on run 26's routed block (own extraction after),9.71,0,6.07,0,0,,51.6,18.3,57
 28-signoff,commit 6a1f035,272.6x136.4,sign-off run on run 27's final block (signoff's extraction),9.71,0,6.07,,26091,13588,51.6,18.3,128
+29-cts,commit 1609d41,272.6x136.4,clock trees and repair with the port-register balance (estimated wires),9.4,0,6.6,,,,,,24
+29-grt,commit 1609d41,272.6x136.4,global routing and repair (stage end on its estimate),8.20,0,10.0,0,,,,,43
+29-route,commit 1609d41,272.6x136.4,detailed routing (router's count; no extraction yet),,,,0,0,,,,200

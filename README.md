@@ -19,9 +19,12 @@ The sign-off figures come from run 28, the whole sign-off run (`make signoff
 SIGNOFF_ARGS="--record -j 5"`, whose last step is `signoff run signoff/csirx.toml --record -j
 5`, `runs/signoff.csv`) on the final block of run 27: this version's RTL, routed in run 26 with
 the flow of commit 7360278, then the ECO and final stages of commit 6a1f035 (runs/27-eco.rst,
-runs/28-signoff.rst). Two later commits (f7a4e67, e358260) change the flow where run 28
+runs/28-signoff.rst). Three later commits (f7a4e67, e358260, 1609d41) change the flow where run 28
 found misses: the scan stitcher's synchronizer rule at placement, the ECO stage's extraction
-sessions, and the GDS's wire ends at the final stage; no block has been through them yet. Layout figures beside them come from runs 24 and 26, measured
+sessions, the GDS's wire ends at the final stage and a port-register balance at the clock-tree
+stage. Run 29 (runs/29-route.rst) took this version's RTL through placement, the clock trees,
+global and detailed routing with the flow of commit 1609d41; its ECO, final and sign-off
+stages have not run yet, so no block has been through the whole changed flow. Layout figures beside them come from runs 24 and 26, measured
 by the flow and by our scripts. The function figures are this version's (`make bench`, run 20;
 `make mutants` in clean clones, runs 20 and 24; sign-off's bench, gatesim, coverage, mutants
 and rtl checks in run 28), and the hand-off figures come from run 27's final block (`make
@@ -52,13 +55,13 @@ the register files have a typical view only, so paths through them are estimates
 | scan | 16 chains on clk_core, one per byte clock, one on reg_clk | 25 chains, 15,691 scan flops; every chain of run 27's final netlist flushes, and chain 18 alone fails when cut | `make scan-flush`, `scan-flush-broken` in run 28 | met |
 | reserved M7 tracks, pins, macros, keep-outs | as planned | no shape on a reserved M7 track in the final database of run 27 (and the routed ones of runs 24 and 26); the check fails, naming the wire, on a planted one | `make check-routed`, `check-routed-broken` on run 27's final block | met |
 | placement, macros, grid | sign-off checks | pass on run 27's final block | run 28 | met |
-| constraints, port skew, clock slew | sign-off checks | sdc, constrained and exceptions pass; no clock pin over the slew limit; port skew fails in `func` at SS on `clk_core`: 45.9 ps against 44.45 ps, 22 of 360 port registers (the output registers arrive at about 252 ps against a mean of 298) | run 28 | open: port skew |
-| clock trees | clk_core about 300 ps, every register within 60 ps of the mean; byte clocks under 150 ps; fewer hold cells | final block, slow corner on the hand-off SPEF: clk_core 244 to 380 ps, mean 303 ps (the latest 77 ps past the mean); byte clocks 181 to 205 ps on average; reg_clk 215 to 336 ps (`doc/clock_insertion.rst`) | `make integration-figures`, run 27's final block | open: spread and byte clocks |
-| crossings, structure, size, equiv | sign-off checks | structure, size and equiv pass on the final netlist; crossings fails on one synchronizer whose first stage ends scan chain 5 and so also feeds `scan_out[5]` (the stitcher's rule missed synchronizers not named `*_sync`; fixed in the stitcher since) | run 28 | open: crossings |
-| global routing | no overflow | no overflow (this version's RTL) | run 26 | met |
-| detailed routing | no violation | 0 violations after 7 iterations, 3 h 50 min on 14 threads, 37.5 GB (run 26); the ECO stage's changed nets (141 and 4 in its two rounds) routed to 0 violations (run 27); sign-off's routing check on the final block fails: about 31,800 markers, almost all minimum area and corner spacing, since the ECO stage's extraction dropped every patch of the router's wires (fixed in the stage since) | runs 26, 27 and 28 | open |
+| constraints, port skew, clock slew | sign-off checks | sdc, constrained and exceptions pass; no clock pin over the slew limit; port skew fails in `func` at SS on `clk_core`: 45.9 ps against 44.45 ps, 22 of 360 port registers (the output registers arrive at about 252 ps against a mean of 298). The clock-tree stage now balances the port registers; on run 29's globally routed block they lie +10.4 to +34.7 ps from the mean on placement estimates (read with the sign-off SDC helper's latencies, which give run 27's final block -45.9 to +27.8 ps, as sign-off did) | run 28; run 29 | open: port skew |
+| clock trees | clk_core about 300 ps, every register within 60 ps of the mean; byte clocks under 150 ps; fewer hold cells | final block, slow corner on the hand-off SPEF: clk_core 244 to 380 ps, mean 303 ps (the latest 77 ps past the mean); byte clocks 181 to 205 ps on average; reg_clk 215 to 336 ps (`doc/clock_insertion.rst`). Hold cells: 5,904 cells named by the hold repair on run 29's tree (`scripts/clock_report.tcl`; the repair's closing line says 8,442 inserted), where run 12's tree on the older netlist took 3,206: more, not fewer | `make integration-figures`, run 27's final block; run 29's tree | open: spread, byte clocks, hold cells |
+| crossings, structure, size, equiv | sign-off checks | structure, size and equiv pass on the final netlist; crossings fails on one synchronizer whose first stage ends scan chain 5 and so also feeds `scan_out[5]` (the stitcher's rule missed synchronizers not named `*_sync`; fixed in the stitcher since, and no chain of run 29's placement ends at a first stage) | run 28; run 29 | open: crossings |
+| global routing | no overflow | no overflow (this version's RTL; 806,030 um in run 29) | runs 26 and 29 | met |
+| detailed routing | no violation | 0 violations after 7 iterations, 3 h 50 min on 14 threads, 37.5 GB (run 26), and again in run 29 with the changed flow (3 h 20 min, 38.0 GB); the ECO stage's changed nets (141 and 4 in its two rounds) routed to 0 violations (run 27); sign-off's routing check on the final block fails: about 31,800 markers, almost all minimum area and corner spacing, since the ECO stage's extraction dropped every patch of the router's wires (fixed in the stage since) | runs 26 to 29 | open |
 | RTL against the final netlist | sign-off's rtl check | every item passes (7 of 7) on the final netlist of run 27 | run 28 | met |
-| LVS | no open, short or port miss | every net, pin and port traced from the GDS as the database gives it; the GDS-against-database item fails on 8 M2 wire ends 6 nm shorter in the GDS (inside the flops' M2 pins), which the final stage now mends (lvs passes on run 27's GDS so mended) | run 28 | open: GDS wire ends |
+| LVS | no open, short or port miss | every net, pin and port traced from the GDS as the database gives it; the GDS-against-database item fails on 8 M2 wire ends 6 nm shorter in the GDS (inside the flops' M2 pins), which the final stage now mends (lvs passes on run 27's GDS so mended; the final stage's GDS steps, run in their order on run 27's final database in a scratch folder, added the same 11 pieces) | run 28 | open: GDS wire ends |
 | DRC | no marker of the flow's deck | V7.M7.EN.1 gone; M2.S.6 161, M3.S.6 1,145, V1.M2.EN.2 24,781 and V1.S.3 4 markers on 79 of 392 windows, from the router's patches that the ECO stage's extraction dropped | run 28 | open |
 | router's checker, opens, shorts | none | the detailed router ends with no violation (runs 26 and 27); sign-off's routing check fails as in the row above | runs 26 to 28 | open |
 | power, IR drop | IR drop at most 2% of the supply | 174.6 mW on the workload (sign-off's power check, register files at the specification's estimates); static drop VDD 0.84%, VSS 1.00% at the workload's power with the macro grid | run 28 | met |
@@ -86,11 +89,15 @@ Open:
 - The block is not signed off: run 28 ended SIGNOFF FAIL (21 checks passed; ir, slack and electrical failed only on pending rows that had nothing left under them, now removed). Its misses, each a row of
   `signoff/pending` with its figure and cause:
   - port skew of `clk_core` at SS in `func`: 45.9 ps against 44.45 ps on 22 of 360 port
-    registers; the tree builder does not balance the output registers against the rest;
+    registers; the tree builder made the output stage's gate copies a level apart. The
+    clock-tree stage now puts early port registers behind leaf buffers (72 on run 29's
+    tree). It measures them against their own mean, not against the mean of all the clock's
+    registers that sign-off uses; on run 29's globally routed block they read +10.4 to +34.7
+    ps from the latter on placement estimates;
   - crossings: the first stage of one synchronizer (`u_regs.u_core_cfg_request`) ends scan
     chain 5 and so also feeds `scan_out[5]`. The stitcher kept first stages off chain ends
     only for synchronizers named `*_sync`; it now keeps every one off (`flow/scan_stitch.tcl`),
-    which takes a new run from placement;
+    and no chain of run 29's placement ends at one;
   - lvs, GDS against database: eight M2 wire ends are 6 nm shorter in the GDS than in the
     database, where the router ended a wire with a zero-extension piece that KLayout's DEF
     reader takes as the end; each lies inside the M2 pin of the flop it reaches. The final
@@ -102,14 +109,19 @@ Open:
     `extract_parasitics` drops every patch of the router's wires (161,619 RECT entries in run
     26's routed DEF, 2,311 after the first ECO session). The stage now extracts only in
     sessions that write no database (`flow/eco_extract.tcl`).
-- The two flow changes above have not run through a whole flow. Detailed routing of the whole
-  block takes about 3 h 50 min on 14 threads, so a full `make signoff` from an empty build
-  folder, which release 1.0 needs, spans more than one working session.
+- The flow changes above have not run through a whole flow: run 29 ends at detailed routing,
+  and its ECO stage (with the new extraction sessions), final stage and sign-off run are next.
+  Detailed routing of the whole block takes 3 h 20 min to 3 h 50 min on 14 threads, so a full `make
+  signoff` from an empty build folder, which release 1.0 needs, spans more than one working
+  session.
 - The clock trees: `clk_core` reaches its registers at 244 to 380 ps (mean 303 ps, the latest
   77 ps past it) and the byte clocks at 181 to 205 ps on average, against aims of 60 ps and
-  150 ps (run 27's final block). Trees of our own for the byte clocks and a balancing step for
-  the pipeline gate's copies and the port registers are the next steps; a balancing trial at
-  the tree stage (run 26's record) cost 9 ps of setup and 31 ps of hold before repair.
+  150 ps (run 27's final block); on run 29's tree, on estimated wires, 280 to 377 ps (mean
+  326 ps) and 199 to 219 ps. The hold repair leaves 5,904 cells on run 29's tree, against the
+  aim of fewer than run 12's 3,206. Trees of our own for the byte clocks and a balancing step
+  for the pipeline gate's copies are the next steps; a balancing trial of those copies at the
+  tree stage (run 26's record) cost 9 ps of setup and 31 ps of hold before repair. The port
+  registers are balanced now (above).
 - The ECO stage's first repairs see no parasitics on the nets they create or change (the
   second round repairs on the extraction of the changed block); held clock nets lose their
   non-default spacing while the changed nets route (run 25).
