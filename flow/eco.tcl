@@ -125,6 +125,11 @@ foreach name $bus_held_names {
 }
 puts "ECO bus: [llength $::csirx_bus_over] paths over the plan's repeater count, [llength $bus_removed] repeaters removed, [llength $bus_held_names] nets held from the repairs"
 
+# Constant nets with slow pins (csirx_eco_constant_nets): a tie cell beside each load, within
+# the 15% slew margin that repair_design below keeps, before incremental global routing starts,
+# since the new nets have no guides and a cell and its nets go (the bus step's reason above).
+csirx_eco_constant_nets $block 272e-12
+
 global_route -start_incremental
 
 # Clock leaf nets with far sinks

@@ -48,6 +48,125 @@ proc csirx_eco_figures {label} {
     report_check_types -max_slew -max_capacitance -violators
 }
 
+# Constant nets: a net that carries a constant does not switch, but the timer still gives it a
+# slew, and the resizer's repairs leave it. Synthesis keeps logic on a constant where a kept
+# module's port is tied: the register block's synchronizer of the byte resets (u_regs/
+# u_byte_reset_seen) has its reset input tied low, so one tie cell and an inverter drove its
+# eight reset gates, placed at the eight ports' flops, over 212 um, and run 29's block read 347 to
+# 378 ps at six of those gates' inputs, over the cells' 320 ps limit. Each load pin of a net whose
+# driver carries a constant (the timer's logic value from the tie cells; the flow's constraints
+# set no case analysis) and whose slow-corner slew at some load is over the threshold gets a tie
+# cell of its own beside its cell, as the floorplan stage's tie repair does for nets that a tie
+# cell drives; a cell left driving nothing goes. Returns the number of nets changed.
+proc csirx_sta_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc csirx_eco_constant_nets {block threshold} {
+    set tiehi [lindex $::env(TIEHI_CELL_AND_PORT) 0]
+    set tielo [lindex $::env(TIELO_CELL_AND_PORT) 0]
+    set db [ord::get_db]
+    set changed 0
+    set index 0
+    set emptied {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] < 2} {
+            continue
+        }
+        set value [sta::pin_sim_logic_value [csirx_sta_pin $driver]]
+        if {$value ne "0" && $value ne "1"} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm $loads {
+            set vertex [lindex [[csirx_sta_pin $iterm] vertices] 0]
+            set worst [expr {max($worst, [$vertex slew rise max], [$vertex slew fall max])}]
+        }
+        if {$worst <= $threshold} {
+            continue
+        }
+        set master [$db findMaster [expr {$value eq "1" ? $tiehi : $tielo}]]
+        set port [lindex [expr {$value eq "1" ? $::env(TIEHI_CELL_AND_PORT) : $::env(TIELO_CELL_AND_PORT)}] 1]
+        foreach iterm $loads {
+            set load_inst [$iterm getInst]
+            set tie [odb::dbInst_create $block $master eco_tie_$index]
+            lassign [$load_inst getLocation] x y
+            $tie setLocation $x $y
+            $tie setPlacementStatus PLACED
+            set tie_net [odb::dbNet_create $block eco_tie_net_$index]
+            $tie_net setSigType SIGNAL
+            $iterm disconnect
+            $iterm connect $tie_net
+            [$tie findITerm $port] connect $tie_net
+            incr index
+        }
+        puts [format "ECO constant: %s (%s) drove %d loads, worst slew %.0f ps; each has a tie cell now" \
+            [$net getName] $value [llength $loads] [expr {$worst * 1e12}]]
+        lappend emptied $net
+        incr changed
+    }
+    # the nets left with only a driver go, and with them any cell that then drives nothing
+    while {[llength $emptied] > 0} {
+        set next {}
+        foreach net $emptied {
+            set driver ""
+            set load_count 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                } else {
+                    incr load_count
+                }
+            }
+            if {$load_count > 0 || [llength [$net getBTerms]] > 0} {
+                continue
+            }
+            odb::dbNet_destroy $net
+            if {$driver eq ""} {
+                continue
+            }
+            set inst [$driver getInst]
+            set inputs {}
+            set drives 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                if {[$iterm isOutputSignal]} {
+                    incr drives
+                } else {
+                    lappend inputs [$iterm getNet]
+                }
+            }
+            if {$drives == 0} {
+                puts "ECO constant: [$inst getName] ([[$inst getMaster] getName]) drives nothing and goes"
+                odb::dbInst_destroy $inst
+                lappend next {*}$inputs
+            }
+        }
+        set emptied [lsort -unique $next]
+    }
+    return $changed
+}
+
 # Centre of a list of pins' cells, in microns
 proc csirx_centre {pins} {
     set x 0.0

@@ -20,10 +20,11 @@ close $file
 
 csirx_eco_read_spef 5_4_eco_between
 csirx_eco_figures "after the first routing (extracted)"
+csirx_eco_mark $block
+csirx_eco_constant_nets $block 272e-12
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] grt_pre.tcl]
 global_route -start_incremental
-csirx_eco_mark $block
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 4
