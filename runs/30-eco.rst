@@ -3,7 +3,7 @@ ECO and final stage of run 29's routed block, first pass
 
 What was run: ``make final NUM_CORES=14`` in the build folder, from run 29's routed database
 (flow of commit 1609d41, every stage stamp up to detailed routing equal to the committed
-files), with the ECO stage's extraction sessions of commit e358260 and the final stage's GDS
+files), with the ECO stage's extraction sessions (commit e358260; the flow of commit 67d574f) and the final stage's GDS
 wire-end steps run in the flow for the first time. Nothing else ran on the machine. The stage
 and the final stage took 47 minutes (17:31 to 18:18). Then ``make lef`` and ``make signoff
 NUM_CORES=8 SIGNOFF_ARGS="--record -j 5"`` started; the sign-off run did not reach the

@@ -44,3 +44,6 @@ run,netlist,outline_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 29-cts,commit 1609d41,272.6x136.4,clock trees and repair with the port-register balance (estimated wires),9.4,0,6.6,,,,,,24
 29-grt,commit 1609d41,272.6x136.4,global routing and repair (stage end on its estimate),8.20,0,10.0,0,,,,,43
 29-route,commit 1609d41,272.6x136.4,detailed routing (router's count; no extraction yet),,,,0,0,,,,200
+30-eco,commit 67d574f,272.6x136.4,ECO stage on run 29's routed block (own extraction after; final block lost),6.09,0,5.20,0,0,,,,47
+31-eco,commit 02f256a,272.6x136.4,ECO stage with the constant-net step on run 29's routed block (own extraction after),6.08,0,5.19,0,0,,51.7,18.3,46
+32-signoff,commit 02f256a,272.6x136.4,sign-off run on run 31's final block (signoff's extraction),6.09,0,5.19,,27,13608,51.7,18.3,71

@@ -1,0 +1,196 @@
+Sign-off of run 31's final block
+================================
+
+What was run: ``make lef`` and then ``make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 5"``
+on run 31's final block (this version's RTL; placement, clock trees and routing of run 29 with
+the flow of commit 1609d41; ECO and final stages of commit 02f256a), from 19:28 to 20:39. The
+pending list was empty for this run. A clean clone's release build (global routing) ran beside
+its first half at ``nice 19``, and a one-thread scratch read after it.
+
+Own checks of ``make signoff``
+------------------------------
+
+- ``make handoff``: every view written.
+- ``scan-flush``: every one of the 25 chains of the final netlist flushes; ``scan-flush-broken``
+  fails on chain 18 alone.
+- ``check-routed``: the final database meets the floorplan and scan targets (51.7%, SLVT 18.3%,
+  15,691 scan flops, 60 reset synchronizer flops, 897 clock gates, no M7 shape on a reserved
+  track); ``check-routed-broken`` fails on the planted wire.
+- ``bus-report``: one miss. One path of port 4's tile station to the east merge station (G3)
+  has three repeaters where the plan allows two (run 97.0 um against 105, 0.25 repeaters a
+  path on average); every other segment keeps to the plan, and the east merge station's paths
+  to the engine input have two repeaters (the ECO stage's bus step removed 12). The ECO
+  stage's bus step found no path of port 4's segment over the count when it started, so the
+  third repeater came within the stage; the step holds only the nets of the paths over the
+  count from the repairs, so a later repair can add a repeater to another bus path. Which
+  repair added it was not traced.
+
+After it, from 20:49 to 21:38, on the same final block and its views, one at a time
+(``check-handoff`` 16 min, ``check-handoff-broken`` 17 min,
+``integration-figures`` 2 min, ``check-abstract`` and its broken twin 15 s each, ``top-trial``
+13 min, with scratch router jobs beside them): ``make check-handoff`` (0 misses; every port of
+the slow and fast Liberty within 0.01 ps of the flat block), ``check-handoff-broken`` (fails on
+the moved arc of ``p3_rx_byte_hs[5]``), ``make integration-figures`` (the pin table unchanged,
+the clock insertion and scan settling tables written again), ``make check-abstract`` (0
+misses, 1,431 reserved M7 tracks free) and ``check-abstract-broken`` (fails on track 2145),
+and ``make top-trial`` over the committed abstract, which ``make lef`` wrote again unchanged
+(0 violations, 1,431 of 1,431 crossing nets on their tracks, 50 of 50 supply pins under top
+straps). ``signoff run --early`` on the placed database with the pending list written after
+this run: SIGNOFF PARTIAL, its 5 checks passed.
+
+The sign-off run
+----------------
+
+SIGNOFF FAIL: 27 checks passed; routing and drc failed; frozen, antenna, levels, faults and
+record had nothing to judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Items and time, or reason
+   * - lock
+     - PASS
+     - 2 of 2 items passed, 0 s
+   * - frozen
+     - N/A
+     - the configuration freezes nothing
+   * - rebuilt
+     - PASS
+     - 1 of 1 items passed, 0 s
+   * - design
+     - PASS
+     - 14 of 14 items passed, 2 s
+   * - size
+     - PASS
+     - 2 of 2 items passed, 39 s
+   * - structure
+     - PASS
+     - 7 of 7 items passed, 41 s
+   * - equiv
+     - PASS
+     - 6 of 6 items passed, 145 s
+   * - antenna
+     - N/A
+     - the kit has no antenna rules
+   * - crossings
+     - PASS
+     - 5 of 5 items passed, 269 s
+   * - bench
+     - PASS
+     - 24 of 24 items passed, 411 s
+   * - lvs
+     - PASS
+     - 7 of 7 items passed, 449 s
+   * - grid
+     - PASS
+     - 7 of 7 items passed, 459 s
+   * - placement
+     - PASS
+     - 4 of 4 items passed, 709 s
+   * - electrical
+     - PASS
+     - 13 of 13 items passed, 991 s
+   * - parasitics
+     - PASS
+     - 3 of 3 items passed, 991 s
+   * - slack
+     - PASS
+     - 42 of 42 items passed, 995 s
+   * - corners
+     - PASS
+     - 11 of 11 items passed, 995 s
+   * - coverage
+     - PASS
+     - 3 of 3 items passed, 1036 s
+   * - macros
+     - PASS
+     - 11 of 11 items passed, 1061 s
+   * - power
+     - PASS
+     - 12 of 12 items passed, 1098 s
+   * - ir
+     - PASS
+     - 2 of 2 items passed, 1502 s
+   * - rtl
+     - PASS
+     - 7 of 7 items passed, 1772 s
+   * - clocks
+     - PASS
+     - 64 of 64 items passed, 1948 s
+   * - constrained
+     - PASS
+     - 19 of 19 items passed, 1948 s
+   * - exceptions
+     - PASS
+     - 3 of 3 items passed, 1948 s
+   * - sdc
+     - PASS
+     - 29 of 29 items passed, 1949 s
+   * - routing
+     - FAIL
+     - 5 of 15 items passed, 2219 s
+   * - gatesim
+     - PASS
+     - 24 of 24 items passed, 2471 s
+   * - drc
+     - FAIL
+     - 3 of 6 items passed, 2739 s
+   * - mutants
+     - PASS
+     - 4 of 4 items passed, 2930 s
+   * - levels
+     - N/A
+     - no macro is a hardened block with a gds and no netlist
+   * - goals
+     - PASS
+     - 7 of 7 items passed, 0 s
+   * - faults
+     - N/A
+     - no [[fault]] is listed for this run
+   * - record
+     - N/A
+     - 17 figures were written to runs/signoff.csv, not compared
+
+Figures (``runs/signoff.csv``): setup +6.085 ps at SS in ``func`` (TT +136.5 ps, FF +180.5 ps;
+``shift`` +2,112.7 ps at SS), hold +5.192 ps at FF (+11.1 ps at SS and TT), both modes; port
+skew 27.6 ps against 44.45 ps; clock-pin slew 49.7 ps against 60 ps; ``clk_core``'s mean
+arrival 304.7 ps at SS; 174.9 mW on the workload, static drop VDD 0.92%, VSS 1.00%; 13,608 um2 of cells,
+51.7%; 623,328 um of wire and 919,335 vias. The gate-level workload on the final netlist:
+141.04 Gbps (RAW8 141.17 Gbps), grant to first beat 5 cycles, engine input to output 8 cycles.
+
+Against run 28 (run 27's final block): port skew passes (45.9 ps there), crossings passes (no
+chain ends at a synchronizer's first stage), lvs passes (no wire end shorter in the GDS),
+electrical passes after the ECO stage's constant-net step (run 30's record), and the routing
+and DRC markers fall from about 31,800 and 26,091 to 89 and 27, since the ECO stage keeps the
+router's patches.
+
+What is left: routing and DRC
+-----------------------------
+
+Each of the 89 markers of the routing check (``routing/violations.txt``) names one net that the
+ECO stage routed again (the nets of its two rounds and the two held nets that its second
+attempt released) and one that it held; the DRC deck's 27 markers in its 79 windows lie at the
+same places. While the changed nets route, every other routed net is held as special wiring
+(``csirx_eco_detailed``), and the detailed router checks corner spacing, end-of-line
+keep-out and spacing only between signal nets, so each attempt ended with no violation. The
+main routing of run 29 has no marker.
+
+Tried in scratch after the run, for the next change to the stage (not part of this block):
+
+- ``detailed_route`` on the changed block with every net as a plain routed net and guides
+  taken from each net's wire: the router assigned tracks to all 429,773 vertical wires again
+  and routed the whole block from the start; stopped in its first iteration, since a full
+  route takes over three hours.
+- The router's own ``check_drc`` on the final block (242 s on 12 threads): 1,071 markers, 106
+  of them naming a net that the ECO stage routed; the other 965 lie on nets that sign-off's
+  routing check passes, so its markers alone are not a measure of this block. The 106 name 120
+  nets (47 that the stage routed, 73 held ones).
+- Those 120 nets routed again with every other net held (the stage's own
+  ``csirx_eco_detailed``, on a copy of the final block): 0 violations by the router's count in
+  11 minutes on 10 threads. ``check_drc`` on the result, in a session of its own, grew past 40
+  GB (twice, with and without the nets' guides; on the final block it had finished in 242 s)
+  and was stopped or killed, so whether the markers went is not known. ``check_drc`` followed
+  by ``detailed_route`` in one session reached 41 GB at a fifth of the routing and was stopped.
+  None of this changed the committed flow.
