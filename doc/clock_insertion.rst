@@ -14,15 +14,15 @@
      - Fast max
    * - ``clk_core``
      - 8245
-     - 244
-     - 303
-     - 380
-     - 155
-     - 192
-     - 254
+     - 246
+     - 310
+     - 373
+     - 156
+     - 196
+     - 247
    * - ``p0_byte_clk``
      - 840
-     - 168
+     - 167
      - 181
      - 185
      - 100
@@ -30,44 +30,44 @@
      - 117
    * - ``p1_byte_clk``
      - 840
-     - 183
-     - 196
-     - 201
-     - 109
+     - 181
+     - 194
+     - 200
+     - 108
      - 117
-     - 122
+     - 123
    * - ``p2_byte_clk``
      - 840
      - 171
-     - 190
-     - 203
+     - 191
+     - 204
      - 101
      - 117
-     - 128
+     - 129
    * - ``p3_byte_clk``
      - 840
-     - 170
-     - 189
-     - 199
-     - 102
-     - 115
-     - 125
+     - 169
+     - 187
+     - 197
+     - 101
+     - 114
+     - 124
    * - ``p4_byte_clk``
      - 840
-     - 168
-     - 186
-     - 196
-     - 99
+     - 169
+     - 185
+     - 195
+     - 100
      - 112
-     - 121
+     - 120
    * - ``p5_byte_clk``
      - 840
-     - 182
-     - 205
-     - 220
-     - 108
-     - 124
-     - 135
+     - 179
+     - 203
+     - 218
+     - 105
+     - 123
+     - 133
    * - ``p6_byte_clk``
      - 840
      - 180
@@ -78,17 +78,17 @@
      - 123
    * - ``p7_byte_clk``
      - 840
-     - 175
-     - 189
-     - 195
-     - 103
+     - 173
+     - 188
+     - 194
+     - 102
      - 113
-     - 121
+     - 120
    * - ``reg_clk``
      - 808
-     - 215
-     - 237
-     - 336
-     - 134
-     - 151
-     - 244
+     - 206
+     - 233
+     - 334
+     - 131
+     - 149
+     - 243

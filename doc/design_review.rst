@@ -97,7 +97,8 @@ First review
      - the bus plan (doc/bus_plan.rst) and its comparison ``make bus-report``: three
        segments exceeded their planned runs on run 02's placed database (older netlist) and
        four of seven on run 13's routed block; the report passes on run 27's final block
-       (run 28)
+       (run 28) and misses one path on run 31's (run 32: a third repeater on a path of port 4's
+       tile station to the east merge station, added within the ECO stage)
 
 Second review
 -------------

@@ -121,9 +121,9 @@ From a change at its pin, the last load of each test control settles after:
      - Fast (ps)
    * - ``scan_en``
      - 16588
-     - 4667
-     - 2854
+     - 4708
+     - 2896
    * - ``scan_mode``
      - 26
-     - 311
-     - 195
+     - 313
+     - 197
