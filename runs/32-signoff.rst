@@ -172,10 +172,19 @@ What is left: routing and DRC
 Each of the 89 markers of the routing check (``routing/violations.txt``) names one net that the
 ECO stage routed again (the nets of its two rounds and the two held nets that its second
 attempt released) and one that it held; the DRC deck's 27 markers in its 79 windows lie at the
-same places. While the changed nets route, every other routed net is held as special wiring
-(``csirx_eco_detailed``), and the detailed router checks corner spacing, end-of-line
-keep-out and spacing only between signal nets, so each attempt ended with no violation. The
-main routing of run 29 has no marker.
+same places. The router ended each attempt of the stage with no violation. While the changed
+nets route, every other routed net is held as a copy in special wiring
+(``csirx_eco_detailed``), made by ``csirx_wire_shapes`` (``scripts/wire_shapes.tcl``), which
+walks the wire's paths. That copy lacks the router's RECT patches: net ``net21046`` has 299
+entries in the final block's DEF and 280 shapes in the copy, the 19 missing being its RECT
+patches. OpenROAD's wire decoder gives a patch's rectangle only through reference arguments
+that its Tcl and Python bindings cannot pass here, and ``dbWire getShape`` returns an empty box
+for a patch. The 72 held nets named in the markers have 467 patches in the DEF, and 29 of the
+89 markers lie within 60 nm of one on the marker's layer. The other 60 are not explained by the
+patches; the router's checking of corner spacing and end-of-line rules against special wiring
+is the candidate (the OpenROAD-flow-scripts discussion "check DRC on a routed design" says that
+the router's own checking covers signal nets only), not shown here. The main routing of run 29
+has no marker.
 
 Tried in scratch after the run, for the next change to the stage (not part of this block):
 
@@ -191,6 +200,13 @@ Tried in scratch after the run, for the next change to the stage (not part of th
   ``csirx_eco_detailed``, on a copy of the final block): 0 violations by the router's count in
   11 minutes on 10 threads. ``check_drc`` on the result, in a session of its own, grew past 40
   GB (twice, with and without the nets' guides; on the final block it had finished in 242 s)
-  and was stopped or killed, so whether the markers went is not known. ``check_drc`` followed
+  and was stopped or killed, so the router's own count there is not known (sign-off's routing
+  check gave one, below). ``check_drc`` followed
   by ``detailed_route`` in one session reached 41 GB at a fifth of the routing and was stopped.
-  None of this changed the committed flow.
+- Sign-off's routing check alone on that result (``signoff run --only routing -D flow=...
+  -D stage=...`` on a scratch folder, SIGNOFF PARTIAL): 65 markers, none at a place of run
+  32's 89, and every one names one of the 120 nets: releasing the named neighbours moves the
+  markers to the next neighbours rather than ending them.
+
+None of this changed the committed flow. The next change is to the held copy: the patches
+taken from the block's DEF, then the markers read again with sign-off's routing check.

@@ -88,11 +88,17 @@ Open:
 - The block is not signed off: run 32 ended SIGNOFF FAIL (27 checks passed; routing and drc
   failed, each now a row of `signoff/pending` with its figure and cause). Every one of the
   routing check's 89 markers (corner spacing, end-of-line keep-out and spacing on M2 to M5) and
-  the DRC deck's 27 lies between a net that the ECO stage routed again and a net that it held.
-  While the changed nets route, the stage holds every other routed net as special wiring, and
-  the detailed router checks these rules only between signal nets, so it ended with no
-  violation. The next change is to the ECO stage's routing: a check of the changed nets against
-  their neighbours as signal nets after each attempt, and the named neighbours routed again.
+  the DRC deck's 27 lies between a net that the ECO stage routed again and a net that it held,
+  and the router ended each of the stage's attempts with no violation. While the changed nets
+  route, the stage holds every other routed net as a copy in special wiring, and that copy
+  lacks the router's RECT patches (`scripts/wire_shapes.tcl` walks only the wire's paths, and
+  the wire decoder's rectangle is not readable from Tcl or Python here): 29 of the 89 markers
+  lie within 60 nm of a held net's patch on its layer. For the other 60, the router's checking
+  of these rules against special wiring is the candidate, not yet shown. Routing the 120 nets
+  that the router's `check_drc` named again, with the rest held the same way, gave 65 new
+  markers (a scratch trial, run 32's record), so releasing neighbours alone does not converge.
+  The next change is to the held copy: the patches taken from the block's DEF, and the
+  remaining markers read again.
 - The bus plan's comparison has one miss on run 31's final block (above): a third repeater
   came within the ECO stage on a path that the stage's bus step did not hold, since it holds
   only the paths over the count when the stage starts (which repair added it was not traced).
