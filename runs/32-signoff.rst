@@ -179,7 +179,7 @@ walks the wire's paths. That copy lacks the router's RECT patches: net ``net2104
 entries in the final block's DEF and 280 shapes in the copy, the 19 missing being its RECT
 patches. OpenROAD's wire decoder gives a patch's rectangle only through reference arguments
 that its Tcl and Python bindings cannot pass here, and ``dbWire getShape`` returns an empty box
-for a patch. The 72 held nets named in the markers have 467 patches in the DEF, and 29 of the
+for a patch. The 72 held nets named in the markers have 495 patches in the DEF, and 29 of the
 89 markers lie within 60 nm of one on the marker's layer. The other 60 are not explained by the
 patches; the router's checking of corner spacing and end-of-line rules against special wiring
 is the candidate (the OpenROAD-flow-scripts discussion "check DRC on a routed design" says that
