@@ -208,5 +208,17 @@ Tried in scratch after the run, for the next change to the stage (not part of th
   32's 89, and every one names one of the 120 nets: releasing the named neighbours moves the
   markers to the next neighbours rather than ending them.
 
-None of this changed the committed flow. The next change is to the held copy: the patches
-taken from the block's DEF, then the markers read again with sign-off's routing check.
+- The held copy with the patches: a scratch copy of ``eco_common.tcl`` whose
+  ``csirx_eco_detailed`` also gives each held net its RECT patches, read from a DEF of the
+  block that the session writes (159,586 patches on 62,491 nets in 18 s; the DEF's tapered
+  patches of clock nets included), ran the first attempt of round 1 again from
+  ``5_4_eco_r1_repaired.odb`` (11 minutes on 14 threads; the router again ended with 2
+  violations against 2 held nets, as in run 31). Sign-off's routing check alone on it: 58
+  markers, where the same check on run 31's own first attempt (``5_4_eco_r1_try1.odb``) gives
+  85. Every end-of-line keep-out and spacing marker is gone; 56 corner-spacing markers (9 on M2,
+  47 on M3) and the 2 shorts that the router had named are left.
+
+None of this changed the committed flow. The next change is the held copy with the patches
+(which ends the end-of-line markers in this trial), and for corner spacing a check of the
+changed nets against their neighbours in a form the router sees, read again with sign-off's
+routing check.

@@ -97,8 +97,10 @@ Open:
   of these rules against special wiring is the candidate, not yet shown. Routing the 120 nets
   that the router's `check_drc` named again, with the rest held the same way, gave 65 new
   markers (a scratch trial, run 32's record), so releasing neighbours alone does not converge.
-  The next change is to the held copy: the patches taken from the block's DEF, and the
-  remaining markers read again.
+  A scratch trial of the held copy with the patches taken from a DEF of the block ended every
+  end-of-line marker of the stage's first routing attempt (sign-off's routing check: 58
+  markers against 85, 56 of them corner spacing); that change and the corner-spacing markers
+  are next.
 - The bus plan's comparison has one miss on run 31's final block (above): a third repeater
   came within the ECO stage on a path that the stage's bus step did not hold, since it holds
   only the paths over the count when the stage starts (which repair added it was not traced).
