@@ -222,3 +222,15 @@ None of this changed the committed flow. The next change is the held copy with t
 (which ends the end-of-line markers in this trial), and for corner spacing a check of the
 changed nets against their neighbours in a form the router sees, read again with sign-off's
 routing check.
+
+The release build's first stages
+--------------------------------
+
+Beside runs 31 and 32, a clean clone of commit 67d574f with an empty build folder (the flow's
+inputs up to global routing are those of run 29) ran ``make synth``, ``floorplan``, ``place``,
+``cts`` and ``grt`` with ``NUM_CORES=14`` at ``nice 19``: 3.2, 2.8, 31.1, 11.8 and 26.3
+minutes, sharing the machine with the ECO stage, the sign-off run and scratch jobs. The
+synthesized netlist, ``2_floorplan.odb``, ``3_place.odb`` and ``4_cts.odb`` have the same
+SHA-1 as run 29's; ``5_1_grt.odb`` differs in bytes, while its DEF (``write_def``) is the same
+as that of run 29's and the global routing log differs only in times. Detailed routing and the
+stages after it have not run in the clone.
