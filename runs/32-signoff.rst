@@ -232,5 +232,5 @@ inputs up to global routing are those of run 29) ran ``make synth``, ``floorplan
 minutes, sharing the machine with the ECO stage, the sign-off run and scratch jobs. The
 synthesized netlist, ``2_floorplan.odb``, ``3_place.odb`` and ``4_cts.odb`` have the same
 SHA-1 as run 29's; ``5_1_grt.odb`` differs in bytes, while its DEF (``write_def``) is the same
-as that of run 29's and the global routing log differs only in times. Detailed routing and the
+as that of run 29's and the global routing log differs only in paths, times and the odb hash. Detailed routing and the
 stages after it have not run in the clone.
