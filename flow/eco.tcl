@@ -192,9 +192,7 @@ foreach port [all_inputs -no_clocks] {
 }
 
 # Slew, capacitance and timing
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 8 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 6
+csirx_eco_repair 8 6
 csirx_eco_figures "after the first repair (estimates on changed nets)"
 csirx_eco_prepare $block 1
 

@@ -1,5 +1,6 @@
 # Engineering change: extraction, figures, and routing the changed nets again
 source [file join [file dirname [info script]] .. scripts wire_shapes.tcl]
+source [file join [file dirname [info script]] .. scripts wire_patches.tcl]
 
 # Extraction with the platform's rules, in a session that writes no database: extract_parasitics
 # drops every patch of the detailed router's wires (run 27's ECO sessions extracted and then
@@ -201,6 +202,19 @@ proc csirx_net_keys {block} {
     return $keys
 }
 
+# Slew, capacitance, setup and hold repair of a round. The hold buffers (HB*) serve only hold
+# repair: with them free, repair_design put HB1xp67 cells on long wires, and run 31's ECO stage
+# left one path of port 4's tile station to the east merge station with three of them (wire21076
+# in the first round, wire21093 and wire21094 in the second) where the bus plan allows two
+# repeaters. The resizer clears its buffer list at each set_dont_use and unset_dont_use.
+proc csirx_eco_repair {setup_margin hold_margin} {
+    set_dont_use {HB*_ASAP7*}
+    repair_design -slew_margin 15 -cap_margin 10
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+    unset_dont_use {HB*_ASAP7*}
+    repair_timing -hold -hold_margin $hold_margin
+}
+
 # The state before a round of edits: net keys, which nets are wired, each cell's master
 proc csirx_eco_mark {block} {
     # cells that a round moves on purpose, to be legalized with the new ones
@@ -390,6 +404,26 @@ proc csirx_eco_attempt {block round attempt} {
     return [csirx_eco_detailed $block $reroute $attempt]
 }
 
+# A held net's shape near a changed net, also as an obstruction: the detailed router checks
+# corner spacing against obstructions but not against special wiring. One of run 32's markers
+# (M3 corner spacing between u_read_merge/net21041, routed again, and a via of the held
+# g_port[4].u_port_fifo/_0021_) came back in the router's check_drc on the final block with the
+# held net's shapes as obstructions, and not with them as special wiring, with or without its
+# wire. The shape goes in where it touches a bin of the zone (a dict of "x y" bin indices of
+# bin dbu). Each obstruction is listed in ::csirx_eco_obstructions with its net, layer and box.
+proc csirx_eco_obstruct {block zone bin net layer x0 y0 x1 y1} {
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+            if {[dict exists $zone "$bx $by"]} {
+                set obs [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+                lappend ::csirx_eco_obstructions \
+                    [list $obs [$net getName] [$layer getName] $x0 $y0 $x1 $y1]
+                return
+            }
+        }
+    }
+}
+
 # One detailed routing of the changed nets. Every other routed net is held: its wire is copied
 # into special wiring of the same shapes and the net is marked special for the detailed router,
 # which then takes those shapes as fixed and builds work only where a changed net runs. Routed
@@ -397,14 +431,51 @@ proc csirx_eco_attempt {block round attempt} {
 # of the die a full region of work (run 24's ECO stage: a third of the first pass in 16
 # minutes, 38 GB, and 978,042 violations; a trial with 20 changed nets, 10% of the pass in 18
 # minutes on 4 threads), while held as special nets 20 changed nets routed clean in 4 minutes
-# on 6 threads and 6.9 GB. Their guides go, and the pin access points of the earlier routing
-# too, since the router's writer crashed on them (signal 11 in updateDbAccessPoints, as in run
-# 16). Returns the held nets named in the router's violations; any other violation stops the
-# stage.
+# on 6 threads and 6.9 GB. The copy takes the wire's paths (scripts/wire_shapes.tcl) and the
+# router's RECT patches (scripts/wire_patches.tcl, from a DEF of the block), and each held shape
+# within 0.5 um of a changed net's guides or pins is an obstruction as well (csirx_eco_obstruct).
+# Without the patches and the obstructions, sign-off's routing check found 89 markers between
+# routed and held nets on run 31's final block (run 32), none of which the router had reported;
+# with both, the first routing attempt of run 31's first round, redone in a scratch session,
+# left only the router's own 2 shorts (36.5 GB, 17 min on 14 threads). Guides of held nets go,
+# and the pin access points of the earlier routing too, since the router's writer crashed on
+# them (signal 11 in updateDbAccessPoints, as in run 16). Returns the held nets named in the
+# router's violations, by name or, for an obstruction, by the held shapes that touch the
+# marker; any other violation stops the stage.
 proc csirx_eco_detailed {block reroute attempt} {
     set tech [ord::get_db_tech]
     set held {}
     set boxes 0
+    set patches [csirx_wire_patches $block $::env(REPORTS_DIR)/5_4_eco_patches.def]
+    set patch_boxes 0
+    # The zone for obstructions: bins of 1 um within 0.5 um of a changed net's guides or pins
+    set zone [dict create]
+    set dbu [$block getDbUnitsPerMicron]
+    set bin $dbu
+    set halo [expr {$dbu / 2}]
+    dict for {name flag} $reroute {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set rects {}
+        foreach guide [$net getGuides] {
+            lappend rects [$guide getBox]
+        }
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            lappend rects [$term getBBox]
+        }
+        foreach rect $rects {
+            set bx1 [expr {([$rect xMax] + $halo) / $bin}]
+            set by1 [expr {([$rect yMax] + $halo) / $bin}]
+            for {set bx [expr {([$rect xMin] - $halo) / $bin}]} {$bx <= $bx1} {incr bx} {
+                for {set by [expr {([$rect yMin] - $halo) / $bin}]} {$by <= $by1} {incr by} {
+                    dict set zone "$bx $by" 1
+                }
+            }
+        }
+    }
+    set ::csirx_eco_obstructions {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [dict exists $reroute [$net getName]]} {
             continue
@@ -421,10 +492,24 @@ proc csirx_eco_detailed {block reroute attempt} {
             lassign $shape layer via x0 y0 x1 y1 x y
             if {$layer eq ""} {
                 odb::dbSBox_create $swire $via $x $y NONE
+                foreach box [$via getBoxes] {
+                    csirx_eco_obstruct $block $zone $bin $net [$box getTechLayer] \
+                        [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+                }
             } else {
                 odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+                csirx_eco_obstruct $block $zone $bin $net [$tech findLayer $layer] $x0 $y0 $x1 $y1
             }
             incr boxes
+        }
+        if {[dict exists $patches [$net getName]]} {
+            foreach patch [dict get $patches [$net getName]] {
+                lassign $patch layer x0 y0 x1 y1
+                odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+                csirx_eco_obstruct $block $zone $bin $net [$tech findLayer $layer] $x0 $y0 $x1 $y1
+                incr patch_boxes
+            }
         }
         # The wire itself is detached from the net and attached again after the router, since
         # the router's writer destroyed the wire of every special net (all 93,298 in a trial;
@@ -449,12 +534,17 @@ proc csirx_eco_detailed {block reroute attempt} {
             }
         }
     }
-    puts "ECO attempt $attempt: [dict size $reroute] nets to route, [llength $held] routed nets held as\
-        special wiring ($boxes shapes); $access_points access points cleared"
+    puts "ECO attempt $attempt: [dict size $reroute] nets to route, [llength $held] routed nets\
+        held as special wiring ($boxes shapes, $patch_boxes patches),\
+        [llength $::csirx_eco_obstructions] of their shapes near changed nets also as\
+        obstructions; $access_points access points cleared"
 
     set drc_file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
     file delete -force $drc_file
     detailed_route -output_drc $drc_file -droute_end_iter 12 -verbose 1
+    foreach entry $::csirx_eco_obstructions {
+        odb::dbObstruction_destroy [lindex $entry 0]
+    }
     set rewired 0
     foreach pair $held {
         lassign $pair net wire
@@ -479,17 +569,38 @@ proc csirx_eco_detailed {block reroute attempt} {
         set report [open $drc_file]
         set lines [split [read $report] \n]
         close $report
+        set obstructed 0
+        set named 0
         foreach line $lines {
             set line [string trim $line]
             if {[string match "violation type:*" $line]} {
                 incr markers
             } elseif {[string match "srcs:*" $line]} {
                 set named 0
+                set obstructed [string match "*obstruction:*" $line]
                 foreach source [lrange [split $line " "] 1 end] {
                     if {[regexp {^net:(.+)$} $source -> name]} {
                         set net [$block findNet $name]
                         if {$net ne "NULL" && ![dict exists $reroute $name]} {
                             dict set offenders $name $net
+                            set named 1
+                        }
+                    }
+                }
+            } elseif {[regexp {^bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)} $line \
+                    -> mx0 my0 mx1 my1 mlayer]} {
+                # An obstruction stands for a held net's shape: the held nets whose obstructions
+                # touch the marker are named.
+                if {$obstructed} {
+                    set mx0 [expr {round($mx0 * $dbu) - 5}]
+                    set my0 [expr {round($my0 * $dbu) - 5}]
+                    set mx1 [expr {round($mx1 * $dbu) + 5}]
+                    set my1 [expr {round($my1 * $dbu) + 5}]
+                    foreach entry $::csirx_eco_obstructions {
+                        lassign $entry obs name layer x0 y0 x1 y1
+                        if {$layer eq $mlayer && $x0 <= $mx1 && $x1 >= $mx0 && $y0 <= $my1
+                                && $y1 >= $my0} {
+                            dict set offenders $name [$block findNet $name]
                             set named 1
                         }
                     }

@@ -25,7 +25,5 @@ csirx_eco_constant_nets $block 272e-12
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] grt_pre.tcl]
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 4
+csirx_eco_repair 5 4
 csirx_eco_prepare $block 2

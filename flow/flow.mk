@@ -49,7 +49,8 @@ FLOW_PLACE_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) flow/stations.tcl flow/sca
 FLOW_CTS_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) flow/cts_pre.tcl flow/cts_post.tcl
 FLOW_GRT_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) $(FLOW_CONFIG_ROUTE) flow/grt_pre.tcl flow/grt_post.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_COMMON) $(FLOW_CONFIG_PNR) $(FLOW_CONFIG_CTS) $(FLOW_CONFIG_ROUTE) $(FLOW_CONFIG_DRT) flow/route_pre.tcl
-FLOW_ECO_INPUTS = $(FLOW_ROUTE_INPUTS) flow/eco.tcl flow/eco_extract.tcl flow/eco_round2.tcl flow/eco_drt.tcl flow/eco_finish.tcl flow/eco_common.tcl flow/grt_pre.tcl scripts/wire_shapes.tcl
+FLOW_ECO_INPUTS = $(FLOW_ROUTE_INPUTS) flow/eco.tcl flow/eco_extract.tcl flow/eco_round2.tcl flow/eco_drt.tcl flow/eco_finish.tcl flow/eco_common.tcl flow/grt_pre.tcl scripts/wire_shapes.tcl \
+	scripts/wire_patches.tcl scripts/bus_report.tcl
 FLOW_FINAL_INPUTS = $(FLOW_ECO_INPUTS) flow/final_pre.tcl flow/gds_wires.tcl flow/gds_wires.py
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,

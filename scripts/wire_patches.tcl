@@ -1,7 +1,7 @@
 # The router's RECT patches of every routed net, read from a DEF of the block, for a held copy of
 # routed nets in special wiring: scripts/wire_shapes.tcl walks only a wire's paths, and the wire
-# decoder's rectangle cannot be read from Tcl here. No stage calls this yet; run 32's record gives
-# its trial in the ECO stage's first routing attempt (58 routing markers against 85).
+# decoder's rectangle cannot be read from Tcl here. The ECO stage's detailed routing calls it
+# (csirx_eco_detailed in flow/eco_common.tcl).
 # Writes the block to def_file, reads it back and deletes it; returns a dict of net name (as odb
 # names it) to a list of {layer xMin yMin xMax yMax} in database units.
 proc csirx_wire_patches {block def_file} {
