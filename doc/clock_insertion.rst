@@ -19,7 +19,7 @@
      - 373
      - 156
      - 196
-     - 247
+     - 246
    * - ``p0_byte_clk``
      - 840
      - 167
@@ -74,7 +74,7 @@
      - 194
      - 203
      - 106
-     - 116
+     - 117
      - 123
    * - ``p7_byte_clk``
      - 840

@@ -94,11 +94,13 @@ First review
        the north.
      - medium
      - Output and read buses north on M5 and unreserved M7.
-     - the bus plan (doc/bus_plan.rst) and its comparison ``make bus-report``: three
+     - the bus plan document and its comparison ``make bus-report``: three
        segments exceeded their planned runs on run 02's placed database (older netlist) and
        four of seven on run 13's routed block; the report passes on run 27's final block
-       (run 28) and misses one path on run 31's (run 32: a third repeater on a path of port 4's
-       tile station to the east merge station, added within the ECO stage)
+       (run 28), misses one path on run 31's (run 32: a third repeater on a path of port 4's
+       tile station to the east merge station, hold delay cells that the ECO stage's slew
+       repair used as wire repeaters) and passes on run 33's, where that repair uses buffers
+       only (run 34)
 
 Second review
 -------------

@@ -216,8 +216,8 @@ LEF abstract
 ``make abstract`` writes the block's LEF abstract (``build/handoff/csirx.lef``) from the routed
 database with ``flow/abstract_lef.tcl``, and ``make lef`` copies it to ``lef/csirx.lef``, the
 copy that the chip-level routing trial reads. The script finds the outline, pins, supply
-straps and tracks by query. The figures below are from the final block of run 31 on the
-frozen outline (the abstract is the same file as run 27's).
+straps and tracks by query. The figures below are from the final block of run 33 on the
+frozen outline (the abstract is the same file as run 27's and run 31's).
 
 .. list-table::
    :header-rows: 1
@@ -463,6 +463,13 @@ and via level inside each macro, which is how the drop per layer is read here.
      - 1.00%
      - not in the check's node list
      - 0.92%, 1.00% (a ``clk_core`` buffer, the unpack register file's clock buffer)
+   * - the same, in the full flow
+     - run 33, final
+     - sign-off's ir check (run 34)
+     - 0.92%
+     - 1.00%
+     - not in the check's node list
+     - 0.92%, 1.00% (the same two buffers)
 
 The M9 pairs first started 1.9 um from the core's west edge and ended 6.7 um from its east
 edge, so port 7's ``u_ram_low`` stood wholly east of the last VSS strap and reached 1.03% on
@@ -577,7 +584,7 @@ registers' mean behind a new leaf buffer, in rounds until none does (run 29: 378
 the port registers' own mean, where sign-off takes the mean of all the clock's registers; on
 run 29's globally routed block the port registers lie 10 to 35 ps after the latter on
 placement estimates, on its routed block's extraction -15.3 to +27.7 ps at the slow corner, and
-sign-off's port skew on run 31's final block is 27.6 ps (run 32).
+sign-off's port skew on run 31's and run 33's final blocks is 27.6 ps (runs 32 and 34).
 
 With the stock settings (runs 12 and 13), ``clk_core`` reached its registers 370 to 500 ps
 after the pin at the slow corner on the routed block, the byte clocks 210 to 285 ps. On a

@@ -116,7 +116,7 @@ port's delay to 0 from its own clock, with no uncertainty and no derate, and the
 read from the setup and hold slack. ``scan_en`` and ``scan_mode`` are constant in functional
 mode and the resets have no budget, so neither is compared.
 
-On run 31's final block (as on runs 13 and 27) every view reads back, both modes' constraints read
+On run 33's final block (as on runs 13, 27 and 31) every view reads back, both modes' constraints read
 with no warning, and every port of both corners' models agrees with the flat block within
 0.01 ps. The same timer
 writes and reads the models, so this mostly guards against a view written from the wrong
@@ -254,7 +254,7 @@ height. M8 and M9 carry only power, and no signal of the block uses them.
 The block's static drop was measured by sign-off's ir check at the workload's power, 171 mW
 (run 15), with the register files at the specification's estimates of 1.5 and 2.5 mW. The
 committed grid was measured on run 15's routed block with its grid replaced (run 19), and on
-run 31's final block in the whole sign-off run 32, whose figures the table gives (the worst
+run 33's final block in the whole sign-off run 34, whose figures the table gives (the worst
 node among the standard cells' supply pins, which the check's node list holds). The top has
 the rest of the 2% budget of each rail.
 
@@ -290,8 +290,9 @@ is left empty for the chip's routes.
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures are from the final block of run 31 and its abstract (``lef/csirx.lef``), with run
-13's beside them. The frozen outline has 1,431 reserved M7 tracks (run 13's outline had 1,436).
+The figures are from the final block of run 33 and its abstract (``lef/csirx.lef``, which
+``make lef`` wrote again unchanged from run 31's and run 33's final blocks), with run 13's
+beside them. The frozen outline has 1,431 reserved M7 tracks (run 13's outline had 1,436).
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +338,7 @@ band covered and passes only when the trial fails on that track's net.
    :header-rows: 1
 
    * - Result
-     - Final block of run 31 (abstract of run 31)
+     - Final block of run 33 (abstract of run 33)
      - Routed block of run 13 (run 23)
    * - detailed-routing violations
      - 0
@@ -349,7 +350,7 @@ band covered and passes only when the trial fails on that track's net.
      - 50 of 50
      - 51 of 51
    * - run time and peak memory, two threads
-     - 13 minutes, 2.4 GB (with scratch router jobs on the machine)
+     - 13 minutes, 2.4 GB (with ``make check-handoff`` beside it)
      - 15 minutes, 2.5 GB
 
 .. image:: ../runs/top_trial.png
@@ -368,16 +369,13 @@ These figures rest on estimates:
 Open items
 ----------
 
-The pin, clock insertion and scan tables, and the read-back figures, come from run 31's final
-block (``make integration-figures``, ``make check-handoff``). That block is not signed off: the
-whole sign-off run 32 ended with the routing check's 89 rule markers and the DRC deck's 27, each
-between a net that the ECO stage routed again and a net that it held (corner spacing and
-end-of-line rules on M2 to M5), and the sign-off pending list holds both with their figures.
-Every other check passes, timing, port skew, crossings and lvs among them. The views will be
-written again from the block that the changed ECO stage gives.
+The pin, clock insertion and scan tables, and the read-back figures, come from run 33's final
+block (``make integration-figures``, ``make check-handoff``), which the whole sign-off run 34
+signed off (SIGNOFF PASS, with an empty pending list). Release 1.0, the same flow run from a
+clean clone, has not been made yet.
 
 On run 13's block each scan output of the byte and register chains is driven by one buffer
 over a long wire to the west edge (``scan_out[23]``: 59 fF, a 539 ps transition at the pin at
 the slow corner), and ``scan_en`` settles only near the end of a shift period (section Scan).
-Both reach the top. On run 31's final block sign-off's electrical check finds no pin over a
-slew or capacitance limit (run 32).
+Both reach the top. On run 33's final block sign-off's electrical check finds no pin over a
+slew or capacitance limit (run 34).

@@ -121,8 +121,8 @@ From a change at its pin, the last load of each test control settles after:
      - Fast (ps)
    * - ``scan_en``
      - 16588
-     - 4708
-     - 2896
+     - 4715
+     - 2905
    * - ``scan_mode``
      - 26
      - 313

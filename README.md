@@ -6,124 +6,121 @@ engine decodes and checks packets, keeps 128 per-channel contexts in SRAM macros
 RAW8 to RAW16, YUV422 8-bit and RGB888 onto a 256-bit AXI4-Stream output. It is one flat
 ASAP7 block with 22 register-file macros and full scan.
 
-<img src="runs/final31.png" width="360" alt="final block">
+<img src="runs/final33.png" width="360" alt="final block">
 
-The picture is the final block of run 31 on the frozen outline: the 16 FIFO macros along the
+The picture is the final block of run 33 on the frozen outline: the 16 FIFO macros along the
 south port tiles, the six context macros in the middle row, the engine around them and the
 output stage under the north edge.
 
 ## Targets and results
 
-The sign-off figures come from run 32, the whole sign-off run (`make signoff
-SIGNOFF_ARGS="--record -j 5"`, whose last step is `signoff run signoff/csirx.toml --record -j
-5`, `runs/signoff.csv`, `runs/32-signoff.rst`) on the final block of run 31: this version's
-RTL through placement, clock trees and routing with the flow of commit 1609d41 (run 29,
-`runs/29-route.rst`), then the ECO and final stages of commit 02f256a (run 31,
-`runs/31-eco.rst`). Layout figures beside them come from runs 29 and 31, measured by the flow
-and by our scripts. The function figures are this version's (`make bench`, run 20; `make
-mutants` in clean clones, runs 20 and 24; sign-off's bench, gatesim, coverage, mutants and rtl
-checks in run 32), and the hand-off figures come from run 31's final block (`make handoff`,
-`check-handoff`, `check-abstract`, `top-trial`). Sign-off's timing is on its own extraction at
-SS, TT and FF, in both modes, with 5% OCV, the 10% macro derate and uncertainty; the register
-files have a typical view only, so paths through them are estimates.
+The block is signed off: run 34, the whole sign-off run (`make signoff SIGNOFF_ARGS="--record
+-j 5"`, whose last step is `signoff run signoff/csirx.toml --record -j 5`, `runs/signoff.csv`,
+`runs/34-signoff.rst`) at commit 40e426e, ended SIGNOFF PASS with an empty pending list. It
+judged the final block of run 33: this version's RTL through placement, clock trees and routing
+with the flow of commit 1609d41 (run 29, `runs/29-route.rst`), then the ECO and final stages of
+commit 29ae412 (run 33, `runs/33-eco.rst`), the flow that this commit holds. The sign-off
+figures below come from run 34; layout figures beside them come from runs 29 and 33, measured
+by the flow and by our scripts. The function figures are this version's (`make bench`, run 20;
+`make mutants` in clean clones, runs 20 and 24; sign-off's bench, gatesim, coverage, mutants
+and rtl checks in run 34), and the hand-off figures come from run 33's final block (`make
+handoff`, `check-handoff`, `check-abstract`, `top-trial`). Sign-off's timing is on its own
+extraction at SS, TT and FF, in both modes, with 5% OCV, the 10% macro derate and uncertainty;
+the register files have a typical view only, so paths through them are estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| core clock 889 ps, setup | no negative slack at sign-off | +6.09 ps at SS in `func` (TT +136.5 ps, FF +180.5 ps), every corner and mode met; the routed block before its ECO stage read -7.58 ps on its own extraction (run 31) | run 32 | met |
-| hold | no negative slack at every corner | +5.19 ps at FF, +11.1 ps at SS and TT, both modes | run 32 | met |
-| slew | Liberty's and the SDC's limits | no pin over a slew, capacitance or fanout limit at any corner; the ECO stage's constant-net step took the byte-reset synchronizer's six reset gates (347 to 378 ps before, run 30) off a 212 um constant net | run 32 | met |
-| port buffers | a buffer at every switching port | every digital port has one | run 32 | met |
-| sustained engine rate | at least 128 Gbps | RTL 141.0 Gbps; final netlist 141.04 Gbps (gate-level workload runs) | RTL: `make bench`, run 20; final netlist: sign-off's gatesim, run 32 | met |
-| RAW8 engine rate | stated per lane count | 141.2 Gbps at 16 lanes on RTL; 141.17 Gbps on the final netlist | run 20; run 32 | measured |
-| grant to first beat at the engine | at most 6 cycles | 5 on RTL and on the final netlist (`PERF_LATENCY`, every event but those after `m_axis_tready` was low) | run 20; run 32 | met |
-| engine input to output port | at most 9 cycles | 8 on RTL and on the final netlist (same counter) | run 20; run 32 | met |
-| bench runs | all pass | all 12 runs pass, 24 of 24 items, the directed run of the engine review included | `make bench`, run 20; sign-off's bench, run 32 | met |
-| gate-level bench | all pass on synthesized and final netlists | every run passes on the synthesized netlist and on run 31's final netlist (24 of 24 items) | run 32 | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 caught; survivors: a reset value in the west merge station, and in control a stuck-at in the byte side's skip logic and one on the head beat's long-packet flag | `make mutants` in clean clones, runs 20 and 24; sign-off's mutants, run 32 | met |
-| coverage | 90% of lines and branches | 99.0% of lines, 99.0% of branches | run 32 | met |
-| standard cells | about 78,000 (estimate), at most 100,000 | 80,160 after synthesis of this version (78,358 for RTL 438b96c); 93,986 placed cells in the final block with the tree, repair and tie cells | run 32 | met |
+| core clock 889 ps, setup | no negative slack at sign-off | +6.17 ps at SS in `func` (TT +136.7 ps, FF +180.5 ps), every corner and mode met; the routed block before its ECO stage read -7.58 ps on its own extraction (run 33) | run 34 | met |
+| hold | no negative slack at every corner | +5.45 ps at FF, +11.1 ps at SS and TT, both modes | run 34 | met |
+| slew | Liberty's and the SDC's limits | no pin over a slew, capacitance or fanout limit at any corner; the ECO stage's constant-net step took the byte-reset synchronizer's six reset gates (347 to 378 ps before, run 30) off a 212 um constant net; worst data pin 295.5 ps against 320 ps at SS | run 34 | met |
+| port buffers | a buffer at every switching port | every digital port has one | run 34 | met |
+| sustained engine rate | at least 128 Gbps | RTL 141.0 Gbps; final netlist 141.04 Gbps (gate-level workload runs) | RTL: `make bench`, run 20; final netlist: sign-off's gatesim, run 34 | met |
+| RAW8 engine rate | stated per lane count | 141.2 Gbps at 16 lanes on RTL; 141.17 Gbps on the final netlist | run 20; run 34 | measured |
+| grant to first beat at the engine | at most 6 cycles | 5 on RTL and on the final netlist (`PERF_LATENCY`, every event but those after `m_axis_tready` was low) | run 20; run 34 | met |
+| engine input to output port | at most 9 cycles | 8 on RTL and on the final netlist (same counter) | run 20; run 34 | met |
+| bench runs | all pass | all 12 runs pass, 24 of 24 items, the directed run of the engine review included | `make bench`, run 20; sign-off's bench, run 34 | met |
+| gate-level bench | all pass on synthesized and final netlists | every run passes on the synthesized netlist and on run 33's final netlist (24 of 24 items) | run 34 | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 caught; survivors: a reset value in the west merge station, and in control a stuck-at in the byte side's skip logic and one on the head beat's long-packet flag | `make mutants` in clean clones, runs 20 and 24; sign-off's mutants, run 34 | met |
+| coverage | 90% of lines and branches | 99.0% of lines, 99.0% of branches | run 34 | met |
+| standard cells | about 78,000 (estimate), at most 100,000 | 80,160 after synthesis of this version (78,358 for RTL 438b96c); 93,983 placed cells in the final block with the tree, repair and tie cells (fill and tap cells aside; our count on run 33's final database); sign-off's size check counts 74,546, buffers and ties aside | run 34 | met |
 | `PIXEL_LANES` | 12 to 16 | 16, the only value the RTL accepts: 12 is refused at elaboration (`make check-lanes`), since below 16 the grant bound would fail without the plan's burst-deep buffer | this version | set |
-| die area | 37,650 to 38,060 um2 | 38,056 um2 (274.752 x 138.51 um), the frozen outline | run 32 | met |
-| macros | 16 x 64x64 and 6 x 128x64, 5,431 um2 | 22, 5,431 um2, pins on the M4 tracks and off the M5 tracks at the floorplan (`make check-floorplan`, which fails on a macro moved off them) | run 32 | met |
-| utilization | 50% at the start of placement | 47% placed, 51.7% final | runs 29 and 32 | met |
-| SLVT share | at most 32% of cells | 18.3% of the final block's cells | `make check-routed`, run 32 | met |
-| scan | 16 chains on clk_core, one per byte clock, one on reg_clk | 25 chains, 15,691 scan flops; every chain of run 31's final netlist flushes, and chain 18 alone fails when cut | `make scan-flush`, `scan-flush-broken` in run 32 | met |
-| reserved M7 tracks, pins, macros, keep-outs | as planned | no shape on a reserved M7 track in run 31's final database; the check fails, naming the wire, on a planted one | `make check-routed`, `check-routed-broken`, run 32 | met |
-| placement, macros, grid | sign-off checks | pass | run 32 | met |
-| constraints, port skew, clock slew | sign-off checks | sdc, constrained and exceptions pass; port skew 27.6 ps against 44.45 ps (45.9 ps on run 27's block before the clock-tree stage's port-register balance); clock-pin slew at most 49.7 ps against 60 ps | run 32 | met |
-| clock trees | clk_core about 300 ps, every register within 60 ps of the mean; byte clocks under 150 ps; fewer hold cells | final block, slow corner on the hand-off SPEF: clk_core 246 to 373 ps, mean 310 ps (the earliest 64 ps before the mean, the latest 63 ps after it); byte clocks 181 to 203 ps on average; reg_clk 206 to 334 ps (`doc/clock_insertion.rst`). Hold cells: 5,904 cells named by the hold repair on run 29's tree (`scripts/clock_report.tcl`; the repair's closing line says 8,442 inserted), where run 12's tree on the older netlist took 3,206: more, not fewer | `make integration-figures`, run 31's final block; run 29's tree | open: spread, byte clocks, hold cells |
-| crossings, structure, size, equiv | sign-off checks | pass on the final netlist (no scan chain ends at a synchronizer's first stage) | run 32 | met |
+| die area | 37,650 to 38,060 um2 | 38,056 um2 (274.752 x 138.51 um), the frozen outline | run 34 | met |
+| macros | 16 x 64x64 and 6 x 128x64, 5,431 um2 | 22, 5,431 um2, pins on the M4 tracks and off the M5 tracks at the floorplan (`make check-floorplan`, which fails on a macro moved off them) | run 34 | met |
+| utilization | 50% at the start of placement | 47% placed, 51.7% final | runs 29 and 34 | met |
+| SLVT share | at most 32% of cells | 18.4% of the final block's cells | `make check-routed`, run 34 | met |
+| scan | 16 chains on clk_core, one per byte clock, one on reg_clk | 25 chains, 15,691 scan flops; every chain of run 33's final netlist flushes, and chain 18 alone fails when cut | `make scan-flush`, `scan-flush-broken` in run 34 | met |
+| reserved M7 tracks, pins, macros, keep-outs | as planned | no shape on a reserved M7 track in run 33's final database; the check fails, naming the wire, on a planted one | `make check-routed`, `check-routed-broken`, run 34 | met |
+| placement, macros, grid | sign-off checks | pass | run 34 | met |
+| constraints, port skew, clock slew | sign-off checks | sdc, constrained and exceptions pass; port skew 27.6 ps against 44.45 ps (45.9 ps on run 27's block before the clock-tree stage's port-register balance); clock-pin slew at most 49.7 ps against 60 ps | run 34 | met |
+| clock trees | clk_core about 300 ps, every register within 60 ps of the mean; byte clocks under 150 ps; fewer hold cells | final block, slow corner on the hand-off SPEF: clk_core 246 to 373 ps, mean 310 ps (the earliest 64 ps before the mean, the latest 63 ps after it); byte clocks 181 to 203 ps on average; reg_clk 206 to 334 ps (`doc/clock_insertion.rst`). Hold cells: 5,904 cells named by the hold repair on run 29's tree (`scripts/clock_report.tcl`; the repair's closing line says 8,442 inserted), where run 12's tree on the older netlist took 3,206: more, not fewer | `make integration-figures`, run 33's final block; run 29's tree | open: spread, byte clocks, hold cells |
+| crossings, structure, size, equiv | sign-off checks | pass on the final netlist (no scan chain ends at a synchronizer's first stage) | run 34 | met |
 | global routing | no overflow | no overflow (806,030 um) | run 29 | met |
-| detailed routing | no violation | 0 violations after 7 iterations, 3 h 20 min on 14 threads, 38.0 GB (run 29); the ECO stage's changed nets routed to 0 violations by the router in each round (run 31); sign-off's routing check fails on 89 markers between nets that the ECO stage routed again and nets that it held | runs 29, 31, 32 | open |
-| RTL against the final netlist | sign-off's rtl check | every item passes (7 of 7) | run 32 | met |
-| LVS | no open, short or port miss | every item passes (7 of 7): every net, pin and port traced from the GDS as the database gives it, and no wire end of the database shorter in the GDS | run 32 | met |
-| DRC | no marker of the flow's deck | 27 markers in the deck's 79 of 392 windows (M2.S.6 5, M3.S.6 20, M4.S.2 2), at the routing markers' places; run 28 had 26,091 | run 32 | open |
-| router's checker, opens, shorts | none | no open, no short; the 89 rule markers of the detailed-routing row | run 32 | open |
-| power, IR drop | IR drop at most 2% of the supply | 174.9 mW on the workload (sign-off's power check, register files at the specification's estimates); static drop VDD 0.92%, VSS 1.00% at the workload's power with the macro grid | run 32 | met |
-| bus plan | stations, runs, layers as planned | one miss: one path of port 4's tile station to the east merge station (ports 4 to 7) has three repeaters where the plan allows two; every other segment keeps to the plan | `make bus-report` in run 32 | open |
-| LEF abstract | the reserved tracks marked | every reserved M7 track (1,431 on the frozen outline) free in a 0.096 um band over the whole block, the rest of M1 to M8 obstructed; its check against database and GDS passes on run 31's final block, and fails, naming the track, with one track covered | `make lef`, `check-abstract`, `check-abstract-broken` on run 31's final block | met |
-| the top routes over the block unchanged | no violation, every net on its track | 0 violations, 1,431 of 1,431 crossing nets on their tracks, 50 of 50 M9 supply pins under a top strap over run 31's abstract (1,436 and 51 of 51 over run 13's); fails on the covered track | `make top-trial` (run 31's abstract), `top-trial-broken` (CI) | met |
-| hand-off views | each read back by the tool that uses it | GDS, LEF, netlist, SPEF and both modes' SDC read back (both SDC with no warning); each port of the slow and fast Liberty within 0.01 ps of the flat block (tolerance 5 ps or 2%); the check fails, naming the port, on the slow model with one arc moved | `make handoff`, `check-handoff`, `check-handoff-broken` on run 31's final block | met |
+| detailed routing | no violation | 0 violations after 7 iterations, 3 h 20 min on 14 threads, 38.0 GB (run 29); the ECO stage's changed nets routed to 0 violations in each round, with the held nets' patches and obstructions (run 33); sign-off's routing check: 0 markers (run 32 had 89) | runs 29, 33, 34 | met |
+| RTL against the final netlist | sign-off's rtl check | every item passes (7 of 7) | run 34 | met |
+| LVS | no open, short or port miss | every item passes (7 of 7): every net, pin and port traced from the GDS as the database gives it, and no wire end of the database shorter in the GDS | run 34 | met |
+| DRC | no marker of the flow's deck | 0 markers of the judged rules in the deck's 79 of the die's 392 windows, the sample that sign-off draws (the other 313 windows were not run; run 32 had 27 markers in the same windows); 48,598 markers in 20 rules that stock blocks break too, which sign-off does not judge | run 34 | met |
+| router's checker, opens, shorts | none | no open, no short, no rule marker on 94,511 signal nets | run 34 | met |
+| power, IR drop | IR drop at most 2% of the supply | 174.9 mW on the workload (sign-off's power check, register files at the specification's estimates); static drop VDD 0.92%, VSS 1.00% at the workload's power with the macro grid | run 34 | met |
+| bus plan | stations, runs, layers as planned | every segment keeps to the plan; run 32's miss (three repeaters on a path of port 4's tile station to the east merge station) is gone, since the ECO stage no longer uses hold buffers as wire repeaters | `make bus-report` in run 34 | met |
+| LEF abstract | the reserved tracks marked | every reserved M7 track (1,431 on the frozen outline) free in a 0.096 um band over the whole block, the rest of M1 to M8 obstructed; its check against database and GDS passes on run 33's final block, and fails, naming the track, with one track covered | `make lef` (the committed abstract written again unchanged), `check-abstract`, `check-abstract-broken` on run 33's final block | met |
+| the top routes over the block unchanged | no violation, every net on its track | 0 violations, 1,431 of 1,431 crossing nets on their tracks, 50 of 50 M9 supply pins under a top strap over run 33's abstract (1,436 and 51 of 51 over run 13's); fails on the covered track | `make top-trial` (run 33's abstract), `top-trial-broken` (CI) | met |
+| hand-off views | each read back by the tool that uses it | GDS, LEF, netlist, SPEF and both modes' SDC read back (both SDC with no warning); each port of the slow and fast Liberty within 0.01 ps of the flat block (tolerance 5 ps or 2%); the check fails, naming the port, on the slow model with one arc moved | `make handoff`, `check-handoff`, `check-handoff-broken` on run 33's final block | met |
 
 ## What is closed and what is open
 
-Closed: the full RTL of every unit at full size, with the engine review's four findings
-answered (E1, E3, E4 fixed, E2 not reproduced) and frozen again at this version; the testbench
-and its reference model with the review's directed run; the Murphi models; the constraints of
-both modes; scan stitching by location with its flush simulation on the final netlist; the
-flow to GDS on the frozen outline with the macro grid, the new trees with the port-register
-balance, the layer adjustments and the ECO stage (runs 29 and 31); on that final block in the
-whole sign-off run 32, 27 of sign-off's checks: setup, hold, slew, port buffers, port skew,
-clock slew, crossings, lvs, IR drop, power, the rtl check, equivalence, and the gate-level
-bench with the workload's rate and both latency bounds on the final netlist. For the
-hand-off: the LEF abstract with the reserved tracks and its check, the chip-level routing trial
-over it (CI runs it), `make handoff` with every view read back (`make check-handoff`), and the
-integration notes, all from run 31's final block. The build repeats exactly at a fixed thread
-count: a clean clone's synthesis, floorplan, placement and clock trees gave databases
-identical to run 29's (the same file hashes), and its global routing the same design (the same
-DEF; run 32's record).
+Closed: the block is signed off (run 34, SIGNOFF PASS, all 29 checks that had something to
+judge, with an empty pending list). That covers the full RTL of every unit at full size, with
+the engine review's four findings answered (E1, E3, E4 fixed, E2 not reproduced) and frozen
+again at this version; the testbench and its reference model with the review's directed run;
+the Murphi models; the constraints of both modes; scan stitching by location with its flush
+simulation on the final netlist; and the flow to GDS on the frozen outline with the macro
+grid, the new trees with the port-register balance, the layer adjustments and the ECO stage
+(runs 29 and 33). The ECO stage routes its changed nets with every other net held as special
+wiring that carries the router's RECT patches, and with the held shapes near the changed nets
+also as obstructions, since the detailed router checks corner spacing against obstructions but
+not against special wiring (run 33's record). With that, the routing and DRC markers of run 32
+(89 and 27) are gone, and the bus plan holds on every segment. For the hand-off: the LEF
+abstract with the reserved tracks and its check, the chip-level routing trial over it (CI runs
+it), `make handoff` with every view read back (`make check-handoff`), and the integration
+notes, all from run 33's final block. The build repeats exactly at a fixed thread count: a
+clean clone's synthesis, floorplan, placement and clock trees gave databases identical to run
+29's (the same file hashes), and its global routing the same design (the same DEF; run 32's
+record).
 
 Open:
 
-- The block is not signed off: run 32 ended SIGNOFF FAIL (27 checks passed; routing and drc
-  failed, each now a row of `signoff/pending` with its figure and cause). Every one of the
-  routing check's 89 markers (corner spacing, end-of-line keep-out and spacing on M2 to M5) and
-  the DRC deck's 27 lies between a net that the ECO stage routed again and a net that it held,
-  and the router ended each of the stage's attempts with no violation. While the changed nets
-  route, the stage holds every other routed net as a copy in special wiring, and that copy
-  lacks the router's RECT patches (`scripts/wire_shapes.tcl` walks only the wire's paths, and
-  the wire decoder's rectangle is not readable from Tcl or Python here): 29 of the 89 markers
-  lie within 60 nm of a held net's patch on its layer. For the other 60, the router's checking
-  of these rules against special wiring is the candidate, not yet shown. Routing the 120 nets
-  that the router's `check_drc` named again, with the rest held the same way, gave 65 new
-  markers (a scratch trial, run 32's record), so releasing neighbours alone does not converge.
-  A scratch trial of the held copy with the patches taken from a DEF of the block ended every
-  end-of-line marker of the stage's first routing attempt (sign-off's routing check: 58
-  markers against 85, 56 of them corner spacing); that change and the corner-spacing markers
-  are next.
-- The bus plan's comparison has one miss on run 31's final block (above): a third repeater
-  came within the ECO stage on a path that the stage's bus step did not hold, since it holds
-  only the paths over the count when the stage starts (which repair added it was not traced).
-- Release 1.0 is not made: it needs a block that signs off, and a full `make signoff` from a
-  clean clone with an empty build folder, which spans more than one working session (detailed
-  routing alone takes 3 h 20 min on 14 threads). The clean clone's first stages (synthesis to
-  global routing) have run, in 3.2, 2.8, 31.1, 11.8 and 26.3 minutes beside other work.
+- Release 1.0 is not made. It needs a full `make signoff` from a clean clone with an empty
+  build folder, then `signoff run --release`. That spans more than one working session:
+  detailed routing alone takes 3 h 20 min on 14 threads, and the ECO stage now needs about an
+  hour and 36 GB. The clean clone's first stages (synthesis to global routing) have run, in
+  3.2, 2.8, 31.1, 11.8 and 26.3 minutes beside other work (run 32's record); their inputs are
+  unchanged since.
+- The ECO stage allows three routing attempts a round, and run 33's first round needed all
+  three. A block that needs a fourth stops the stage. The held shapes are not merged into
+  polygons when they become obstructions, so the router also sees corners that lie inside a
+  held net's own shape, which is stricter than the rules. In the scratch trial, 2 end-of-line
+  markers against obstructions came from that, or so it seems (not shown), and sign-off did
+  not report them.
+- DRC ran on the sample of windows that sign-off draws (79 of the die's 392); the other 313
+  windows have not been run through the deck.
 - The clock trees: `clk_core` reaches its registers at 246 to 373 ps (mean 310 ps, the earliest 64 ps before it and the
   latest 63 ps after) and the byte clocks at 181 to 203 ps on average, against aims of 60 ps and
-  150 ps (run 31's final block, slow corner). The hold repair leaves 5,904 cells on run 29's tree,
+  150 ps (run 33's final block, slow corner, the same as run 31's). The hold repair leaves 5,904 cells on run 29's tree,
   against the aim of fewer than run 12's 3,206. Trees of our own for the byte clocks and a
   balancing step for the pipeline gate's copies are the next steps.
 - The port-register balance at the clock-tree stage measures the port registers against their
   own mean, not against the mean of all the clock's registers that sign-off uses, and finds 378
-  port registers where sign-off counts 360; run 32's port skew (27.6 ps) passes with that
+  port registers where sign-off counts 360; run 34's port skew (27.6 ps) passes with that
   difference.
 - The ECO stage's first repairs see no parasitics on the nets they create or change (the
   second round repairs on the extraction of the changed block); held clock nets lose their
-  non-default spacing while the changed nets route (run 25).
+  non-default spacing while the changed nets route (run 25), and sign-off's routing check holds
+  nets with a non-default rule to the LEF's spacing, not to that rule's (its own note in run
+  34), so the clock nets' double spacing is not checked after the ECO stage.
 - The Liberty models carry no OCV derate, and OpenROAD's global router sees no capacity on the
   reserved tracks, so the chip's nets over the block need guides of its own (integration
   notes, section Reserved tracks).
-- Three mutants survive (runs 20, 24 and sign-off's run 32), each with a written argument in
+- Three mutants survive (runs 20, 24 and sign-off's runs 32 and 34), each with a written argument in
   run 20's record that it changes nothing a port shows, but no proof: a reset value of the west
   merge station that is overwritten before use, a stuck-at in the byte side's skip logic on a
   state it never reaches, and a stuck-at on the head beat's long-packet flag, which matters
@@ -147,8 +144,8 @@ version's netlist is larger (80,245 cells and 11,779 um2 with scan flops at run 
 give 634 sites by 507 rows; the outline stays as frozen and the starting utilization rises
 by about one point.
 
-The sign-off command is `signoff`; only SIGNOFF PASS is signed off, and no run has given it
-(run 32: SIGNOFF FAIL on routing and drc).
+The sign-off command is `signoff`; only SIGNOFF PASS is signed off. Run 34 gave it on the
+final block of run 33.
 The block is flat, so sign-off's own timing, on the flat layout, is its flat timing; there is
 no hierarchy whose timing a separate script would have to join.
 
