@@ -183,3 +183,13 @@ On the same final block and the views that ``make signoff`` wrote, from 02:09 to
 - ``top-trial`` over the committed abstract (written again unchanged by ``make lef``):
   0 violations, 1,431 of 1,431 crossing nets on their tracks, 50 of 50 supply pins under top
   straps, 2.4 GB.
+
+A preview of the release bars
+-----------------------------
+
+From 02:57 to 03:52, ``signoff run signoff/csirx.toml --release -j 5`` (its own ``--out``) ran
+on the same build, with nothing else on the machine. This is not release 1.0: that needs the
+same run on a clean clone's build from an empty folder, which has not been made. Result:
+SIGNOFF PASS, 30 checks passed. ``record`` passed 19 of 19 items, the figures of
+``runs/signoff.csv`` compared. frozen, antenna, levels and faults had nothing to judge. The
+DRC deck again ran on 79 of the die's 392 windows.

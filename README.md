@@ -94,7 +94,8 @@ Open:
   detailed routing alone takes 3 h 20 min on 14 threads, and the ECO stage now needs about an
   hour and 36 GB. The clean clone's first stages (synthesis to global routing) have run, in
   3.2, 2.8, 31.1, 11.8 and 26.3 minutes beside other work (run 32's record); their inputs are
-  unchanged since.
+  unchanged since. A preview of the release bars (`signoff run --release`) on this build, not
+  a clean clone's, ended SIGNOFF PASS with 30 checks passed (run 34's record).
 - The ECO stage allows three routing attempts a round, and run 33's first round needed all
   three. A block that needs a fourth stops the stage. The held shapes are not merged into
   polygons when they become obstructions, so the router also sees corners that lie inside a
