@@ -128,16 +128,19 @@ $(FLOW_ROUTED): $(FLOW_GRT) $(FLOW_WORK)/route.stamp
 # The change on the routed block: eco.tcl repairs on the block's own extraction (made by
 # eco_extract.tcl in a session that writes no database, since extraction drops the router's
 # patches), eco_drt.tcl
-# routes the changed nets in sessions of their own (up to three attempts, each releasing the
-# held nets that the one before named in a violation), eco_round2.tcl repairs again on the
+# routes the changed nets in sessions of their own (up to ECO_ATTEMPTS attempts, each releasing
+# the held nets that the one before named in a violation), eco_round2.tcl repairs again on the
 # extraction of the changed block, its nets are routed the same way, and eco_finish.tcl fills
 # the rows and gives the figures. The final stage reads its result.
+# Run 33's first round needed three attempts (6, then 1, then 0 violations against held nets);
+# five leave room for a block whose routing differs a little.
+ECO_ATTEMPTS = 5
 # $(call eco_route,round)
-eco_route = for attempt in 1 2 3; do \
+eco_route = for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
 		$(ORFS_DRT) RUN_SCRIPT=$(abspath flow/eco_drt.tcl) ECO_ROUND=$(1) ECO_ATTEMPT=$$attempt \
 			RUN_LOG_NAME_STEM=5_4_eco_r$(1)_drt$$attempt run || exit 1; \
 		test -f $(FLOW_RESULTS)/5_4_eco_r$(1).odb && break; \
-		test $$attempt -lt 3 || { echo "ECO: violations against held nets remain after 3 attempts"; exit 1; }; \
+		test $$attempt -lt $(ECO_ATTEMPTS) || { echo "ECO: violations against held nets remain after $(ECO_ATTEMPTS) attempts"; exit 1; }; \
 	done
 $(FLOW_ECO): $(FLOW_ROUTED) $(FLOW_WORK)/eco.stamp
 	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/6_*

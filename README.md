@@ -96,8 +96,9 @@ Open:
   3.2, 2.8, 31.1, 11.8 and 26.3 minutes beside other work (run 32's record); their inputs are
   unchanged since. A preview of the release bars (`signoff run --release`) on this build, not
   a clean clone's, ended SIGNOFF PASS with 30 checks passed (run 34's record).
-- The ECO stage allows three routing attempts a round, and run 33's first round needed all
-  three. A block that needs a fourth stops the stage. The held shapes are not merged into
+- The ECO stage allowed three routing attempts a round, and run 33's first round needed all
+  three (6, 1 and 0 violations against held nets). It now allows five (`ECO_ATTEMPTS` in
+  `flow/flow.mk`, not a stage input); a block that needs a sixth stops the stage. The held shapes are not merged into
   polygons when they become obstructions, so the router also sees corners that lie inside a
   held net's own shape, which is stricter than the rules. In the scratch trial, 2 end-of-line
   markers against obstructions came from that, or so it seems (not shown), and sign-off did
