@@ -371,8 +371,9 @@ Open items
 
 The pin, clock insertion and scan tables, and the read-back figures, come from run 33's final
 block (``make integration-figures``, ``make check-handoff``), which the whole sign-off run 34
-signed off (SIGNOFF PASS, with an empty pending list). Release 1.0, the same flow run from a
-clean clone, has not been made yet.
+signed off (SIGNOFF PASS, with an empty pending list). Release 1.0 (commit 44cf06a), the same
+flow run from a clean clone with an empty build folder, gave the same final database (the same
+file hash) and passed ``signoff run --release`` (SIGNOFF PASS, 30 checks; run 35).
 
 On run 13's block each scan output of the byte and register chains is driven by one buffer
 over a long wire to the west edge (``scan_out[23]``: 59 fF, a 539 ps transition at the pin at

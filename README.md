@@ -8,68 +8,71 @@ ASAP7 block with 22 register-file macros and full scan.
 
 <img src="runs/final33.png" width="360" alt="final block">
 
-The picture is the final block of run 33 on the frozen outline: the 16 FIFO macros along the
+The picture is the final block of run 33 on the frozen outline, the same database that release
+1.0's build made (run 35): the 16 FIFO macros along the
 south port tiles, the six context macros in the middle row, the engine around them and the
 output stage under the north edge.
 
 ## Targets and results
 
-The block is signed off: run 34, the whole sign-off run (`make signoff SIGNOFF_ARGS="--record
--j 5"`, whose last step is `signoff run signoff/csirx.toml --record -j 5`, `runs/signoff.csv`,
-`runs/34-signoff.rst`) at commit 40e426e, ended SIGNOFF PASS with an empty pending list. It
-judged the final block of run 33: this version's RTL through placement, clock trees and routing
-with the flow of commit 1609d41 (run 29, `runs/29-route.rst`), then the ECO and final stages of
-commit 29ae412 (run 33, `runs/33-eco.rst`), the flow that this commit holds. The sign-off
-figures below come from run 34; layout figures beside them come from runs 29 and 33, measured
-by the flow and by our scripts. The function figures are this version's (`make bench`, run 20;
-`make mutants` in clean clones, runs 20 and 24; sign-off's bench, gatesim, coverage, mutants
-and rtl checks in run 34), and the hand-off figures come from run 33's final block (`make
-handoff`, `check-handoff`, `check-abstract`, `top-trial`). Sign-off's timing is on its own
-extraction at SS, TT and FF, in both modes, with 5% OCV, the 10% macro derate and uncertainty;
-the register files have a typical view only, so paths through them are estimates.
+Release 1.0 is commit 44cf06a. From a clean clone with an empty build folder, `make signoff
+SIGNOFF_ARGS="--release -j 5"` rebuilt every result and ended with `signoff run
+signoff/csirx.toml --release`: SIGNOFF PASS, 30 checks passed, with an empty pending list (run
+35, `runs/35-release.rst`). Its final block is the same database as run 33's (the same file
+hash), and its sign-off figures equal those of run 34, the sign-off run on run 33's block at
+commit 40e426e (`runs/34-signoff.rst`, `runs/signoff.csv`). The table names, for each figure,
+the run and the commit that made it: the sign-off figures and `make signoff`'s own checks
+come from run 35; the layout figures from runs 29 (placement to routing, flow of commit
+1609d41) and 33 (ECO and final stages, commit 29ae412), measured by the flow and by our
+scripts, which the release build repeated (the same databases); the RTL bench from run 20 and
+the mutants in clean clones from runs 20 and 24; and the hand-off figures from run 33's final
+block (`make handoff`, `check-handoff`, `check-abstract`, `top-trial`). Sign-off's timing is
+on its own extraction at SS, TT and FF, in both modes, with 5% OCV, the 10% macro derate and
+uncertainty; the register files have a typical view only, so paths through them are estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| core clock 889 ps, setup | no negative slack at sign-off | +6.17 ps at SS in `func` (TT +136.7 ps, FF +180.5 ps), every corner and mode met; the routed block before its ECO stage read -7.58 ps on its own extraction (run 33) | run 34 | met |
-| hold | no negative slack at every corner | +5.45 ps at FF, +11.1 ps at SS and TT, both modes | run 34 | met |
-| slew | Liberty's and the SDC's limits | no pin over a slew, capacitance or fanout limit at any corner; the ECO stage's constant-net step took the byte-reset synchronizer's six reset gates (347 to 378 ps before, run 30) off a 212 um constant net; worst data pin 295.5 ps against 320 ps at SS | run 34 | met |
-| port buffers | a buffer at every switching port | every digital port has one | run 34 | met |
-| sustained engine rate | at least 128 Gbps | RTL 141.0 Gbps; final netlist 141.04 Gbps (gate-level workload runs) | RTL: `make bench`, run 20; final netlist: sign-off's gatesim, run 34 | met |
-| RAW8 engine rate | stated per lane count | 141.2 Gbps at 16 lanes on RTL; 141.17 Gbps on the final netlist | run 20; run 34 | measured |
-| grant to first beat at the engine | at most 6 cycles | 5 on RTL and on the final netlist (`PERF_LATENCY`, every event but those after `m_axis_tready` was low) | run 20; run 34 | met |
-| engine input to output port | at most 9 cycles | 8 on RTL and on the final netlist (same counter) | run 20; run 34 | met |
-| bench runs | all pass | all 12 runs pass, 24 of 24 items, the directed run of the engine review included | `make bench`, run 20; sign-off's bench, run 34 | met |
-| gate-level bench | all pass on synthesized and final netlists | every run passes on the synthesized netlist and on run 33's final netlist (24 of 24 items) | run 34 | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 caught; survivors: a reset value in the west merge station, and in control a stuck-at in the byte side's skip logic and one on the head beat's long-packet flag | `make mutants` in clean clones, runs 20 and 24; sign-off's mutants, run 34 | met |
-| coverage | 90% of lines and branches | 99.0% of lines, 99.0% of branches | run 34 | met |
-| standard cells | about 78,000 (estimate), at most 100,000 | 80,160 after synthesis of this version (78,358 for RTL 438b96c); 93,983 placed cells in the final block with the tree, repair and tie cells (fill and tap cells aside; our count on run 33's final database); sign-off's size check counts 74,546, buffers and ties aside | run 34 | met |
-| `PIXEL_LANES` | 12 to 16 | 16, the only value the RTL accepts: 12 is refused at elaboration (`make check-lanes`), since below 16 the grant bound would fail without the plan's burst-deep buffer | this version | set |
-| die area | 37,650 to 38,060 um2 | 38,056 um2 (274.752 x 138.51 um), the frozen outline | run 34 | met |
-| macros | 16 x 64x64 and 6 x 128x64, 5,431 um2 | 22, 5,431 um2, pins on the M4 tracks and off the M5 tracks at the floorplan (`make check-floorplan`, which fails on a macro moved off them) | run 34 | met |
-| utilization | 50% at the start of placement | 47% placed, 51.7% final | runs 29 and 34 | met |
-| SLVT share | at most 32% of cells | 18.4% of the final block's cells | `make check-routed`, run 34 | met |
-| scan | 16 chains on clk_core, one per byte clock, one on reg_clk | 25 chains, 15,691 scan flops; every chain of run 33's final netlist flushes, and chain 18 alone fails when cut | `make scan-flush`, `scan-flush-broken` in run 34 | met |
-| reserved M7 tracks, pins, macros, keep-outs | as planned | no shape on a reserved M7 track in run 33's final database; the check fails, naming the wire, on a planted one | `make check-routed`, `check-routed-broken`, run 34 | met |
-| placement, macros, grid | sign-off checks | pass | run 34 | met |
-| constraints, port skew, clock slew | sign-off checks | sdc, constrained and exceptions pass; port skew 27.6 ps against 44.45 ps (45.9 ps on run 27's block before the clock-tree stage's port-register balance); clock-pin slew at most 49.7 ps against 60 ps | run 34 | met |
-| clock trees | clk_core about 300 ps, every register within 60 ps of the mean; byte clocks under 150 ps; fewer hold cells | final block, slow corner on the hand-off SPEF: clk_core 246 to 373 ps, mean 310 ps (the earliest 64 ps before the mean, the latest 63 ps after it); byte clocks 181 to 203 ps on average; reg_clk 206 to 334 ps (`doc/clock_insertion.rst`). Hold cells: 5,904 cells named by the hold repair on run 29's tree (`scripts/clock_report.tcl`; the repair's closing line says 8,442 inserted), where run 12's tree on the older netlist took 3,206: more, not fewer | `make integration-figures`, run 33's final block; run 29's tree | open: spread, byte clocks, hold cells |
-| crossings, structure, size, equiv | sign-off checks | pass on the final netlist (no scan chain ends at a synchronizer's first stage) | run 34 | met |
-| global routing | no overflow | no overflow (806,030 um) | run 29 | met |
-| detailed routing | no violation | 0 violations after 7 iterations, 3 h 20 min on 14 threads, 38.0 GB (run 29); the ECO stage's changed nets routed to 0 violations in each round, with the held nets' patches and obstructions (run 33); sign-off's routing check: 0 markers (run 32 had 89) | runs 29, 33, 34 | met |
-| RTL against the final netlist | sign-off's rtl check | every item passes (7 of 7) | run 34 | met |
-| LVS | no open, short or port miss | every item passes (7 of 7): every net, pin and port traced from the GDS as the database gives it, and no wire end of the database shorter in the GDS | run 34 | met |
-| DRC | no marker of the flow's deck | 0 markers of the judged rules in the deck's 79 of the die's 392 windows, the sample that sign-off draws (the other 313 windows were not run; run 32 had 27 markers in the same windows); 48,598 markers in 20 rules that stock blocks break too, which sign-off does not judge | run 34 | met |
-| router's checker, opens, shorts | none | no open, no short, no rule marker on 94,511 signal nets | run 34 | met |
-| power, IR drop | IR drop at most 2% of the supply | 174.9 mW on the workload (sign-off's power check, register files at the specification's estimates); static drop VDD 0.92%, VSS 1.00% at the workload's power with the macro grid | run 34 | met |
-| bus plan | stations, runs, layers as planned | every segment keeps to the plan; run 32's miss (three repeaters on a path of port 4's tile station to the east merge station) is gone, since the ECO stage no longer uses hold buffers as wire repeaters | `make bus-report` in run 34 | met |
-| LEF abstract | the reserved tracks marked | every reserved M7 track (1,431 on the frozen outline) free in a 0.096 um band over the whole block, the rest of M1 to M8 obstructed; its check against database and GDS passes on run 33's final block, and fails, naming the track, with one track covered | `make lef` (the committed abstract written again unchanged), `check-abstract`, `check-abstract-broken` on run 33's final block | met |
-| the top routes over the block unchanged | no violation, every net on its track | 0 violations, 1,431 of 1,431 crossing nets on their tracks, 50 of 50 M9 supply pins under a top strap over run 33's abstract (1,436 and 51 of 51 over run 13's); fails on the covered track | `make top-trial` (run 33's abstract), `top-trial-broken` (CI) | met |
-| hand-off views | each read back by the tool that uses it | GDS, LEF, netlist, SPEF and both modes' SDC read back (both SDC with no warning); each port of the slow and fast Liberty within 0.01 ps of the flat block (tolerance 5 ps or 2%); the check fails, naming the port, on the slow model with one arc moved | `make handoff`, `check-handoff`, `check-handoff-broken` on run 33's final block | met |
+| core clock 889 ps, setup | no negative slack at sign-off | +6.17 ps at SS in `func` (TT +136.7 ps, FF +180.5 ps), every corner and mode met; the routed block before its ECO stage read -7.58 ps on its own extraction (run 33) | run 35 (44cf06a) | met |
+| hold | no negative slack at every corner | +5.45 ps at FF, +11.1 ps at SS and TT, both modes | run 35 (44cf06a) | met |
+| slew | Liberty's and the SDC's limits | no pin over a slew, capacitance or fanout limit at any corner; the ECO stage's constant-net step took the byte-reset synchronizer's six reset gates (347 to 378 ps before, run 30) off a 212 um constant net; worst data pin 295.5 ps against 320 ps at SS | run 35 (44cf06a) | met |
+| port buffers | a buffer at every switching port | every digital port has one | run 35 (44cf06a) | met |
+| sustained engine rate | at least 128 Gbps | RTL 141.0 Gbps; final netlist 141.04 Gbps (gate-level workload runs) | RTL: `make bench`, run 20 (ee51cc1); final netlist: sign-off's gatesim, run 35 (44cf06a) | met |
+| RAW8 engine rate | stated per lane count | 141.2 Gbps at 16 lanes on RTL; 141.17 Gbps on the final netlist | run 20 (ee51cc1); run 35 (44cf06a) | measured |
+| grant to first beat at the engine | at most 6 cycles | 5 on RTL and on the final netlist (`PERF_LATENCY`, every event but those after `m_axis_tready` was low) | run 20 (ee51cc1); run 35 (44cf06a) | met |
+| engine input to output port | at most 9 cycles | 8 on RTL and on the final netlist (same counter) | run 20 (ee51cc1); run 35 (44cf06a) | met |
+| bench runs | all pass | all 12 runs pass, 24 of 24 items, the directed run of the engine review included | `make bench`, run 20 (ee51cc1); sign-off's bench, run 35 (44cf06a) | met |
+| gate-level bench | all pass on synthesized and final netlists | every run passes on the synthesized netlist and on run 33's final netlist (24 of 24 items) | run 35 (44cf06a) | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 caught; survivors: a reset value in the west merge station, and in control a stuck-at in the byte side's skip logic and one on the head beat's long-packet flag | `make mutants` in clean clones, runs 20 (ee51cc1) and 24 (cc852c3); sign-off's mutants, run 35 (44cf06a) | met |
+| coverage | 90% of lines and branches | 99.0% of lines, 99.0% of branches | run 35 (44cf06a) | met |
+| standard cells | about 78,000 (estimate), at most 100,000 | 80,160 after synthesis of this version (78,358 for RTL 438b96c); 93,983 placed cells in the final block with the tree, repair and tie cells (fill and tap cells aside; our count on run 33's final database); sign-off's size check counts 74,546, buffers and ties aside | run 35 (44cf06a) | met |
+| `PIXEL_LANES` | 12 to 16 | 16, the only value the RTL accepts: 12 is refused at elaboration (`make check-lanes`), since below 16 the grant bound would fail without the plan's burst-deep buffer | this version (44cf06a) | set |
+| die area | 37,650 to 38,060 um2 | 38,056 um2 (274.752 x 138.51 um), the frozen outline | run 35 (44cf06a) | met |
+| macros | 16 x 64x64 and 6 x 128x64, 5,431 um2 | 22, 5,431 um2, pins on the M4 tracks and off the M5 tracks at the floorplan (`make check-floorplan`, which fails on a macro moved off them) | run 35 (44cf06a) | met |
+| utilization | 50% at the start of placement | 47% placed, 51.7% final | runs 29 (1609d41) and 35 (44cf06a) | met |
+| SLVT share | at most 32% of cells | 18.4% of the final block's cells | `make check-routed`, run 35 (44cf06a) | met |
+| scan | 16 chains on clk_core, one per byte clock, one on reg_clk | 25 chains, 15,691 scan flops; every chain of run 33's final netlist flushes, and chain 18 alone fails when cut | `make scan-flush`, `scan-flush-broken` in run 35 (44cf06a) | met |
+| reserved M7 tracks, pins, macros, keep-outs | as planned | no shape on a reserved M7 track in run 33's final database; the check fails, naming the wire, on a planted one | `make check-routed`, `check-routed-broken`, run 35 (44cf06a) | met |
+| placement, macros, grid | sign-off checks | pass | run 35 (44cf06a) | met |
+| constraints, port skew, clock slew | sign-off checks | sdc, constrained and exceptions pass; port skew 27.6 ps against 44.45 ps (45.9 ps on run 27's block before the clock-tree stage's port-register balance); clock-pin slew at most 49.7 ps against 60 ps | run 35 (44cf06a) | met |
+| clock trees | clk_core about 300 ps, every register within 60 ps of the mean; byte clocks under 150 ps; fewer hold cells | final block, slow corner on the hand-off SPEF: clk_core 246 to 373 ps, mean 310 ps (the earliest 64 ps before the mean, the latest 63 ps after it); byte clocks 181 to 203 ps on average; reg_clk 206 to 334 ps (`doc/clock_insertion.rst`). Hold cells: 5,904 cells named by the hold repair on run 29's tree (`scripts/clock_report.tcl`; the repair's closing line says 8,442 inserted), where run 12's tree on the older netlist took 3,206: more, not fewer | `make integration-figures`, run 33's final block (29ae412); run 29's tree (1609d41) | open: spread, byte clocks, hold cells |
+| crossings, structure, size, equiv | sign-off checks | pass on the final netlist (no scan chain ends at a synchronizer's first stage) | run 35 (44cf06a) | met |
+| global routing | no overflow | no overflow (806,030 um) | run 29 (1609d41) | met |
+| detailed routing | no violation | 0 violations after 7 iterations, 3 h 20 min on 14 threads, 38.0 GB (run 29); the ECO stage's changed nets routed to 0 violations in each round, with the held nets' patches and obstructions (run 33); sign-off's routing check: 0 markers (run 32 had 89) | runs 29 (1609d41), 33 (29ae412), 35 (44cf06a) | met |
+| RTL against the final netlist | sign-off's rtl check | every item passes (7 of 7) | run 35 (44cf06a) | met |
+| LVS | no open, short or port miss | every item passes (7 of 7): every net, pin and port traced from the GDS as the database gives it, and no wire end of the database shorter in the GDS | run 35 (44cf06a) | met |
+| DRC | no marker of the flow's deck | 0 markers of the judged rules in the deck's 79 of the die's 392 windows, the sample that sign-off draws (the other 313 windows were not run; run 32 had 27 markers in the same windows); 48,598 markers in 20 rules that stock blocks break too, which sign-off does not judge | run 35 (44cf06a) | met |
+| router's checker, opens, shorts | none | no open, no short, no rule marker on 94,511 signal nets | run 35 (44cf06a) | met |
+| power, IR drop | IR drop at most 2% of the supply | 174.9 mW on the workload (sign-off's power check, register files at the specification's estimates); static drop VDD 0.92%, VSS 1.00% at the workload's power with the macro grid | run 35 (44cf06a) | met |
+| bus plan | stations, runs, layers as planned | every segment keeps to the plan; run 32's miss (three repeaters on a path of port 4's tile station to the east merge station) is gone, since the ECO stage no longer uses hold buffers as wire repeaters | `make bus-report` in run 35 (44cf06a) | met |
+| LEF abstract | the reserved tracks marked | every reserved M7 track (1,431 on the frozen outline) free in a 0.096 um band over the whole block, the rest of M1 to M8 obstructed; its check against database and GDS passes on run 33's final block, and fails, naming the track, with one track covered | `make lef` (the committed abstract written again unchanged), `check-abstract`, `check-abstract-broken` on run 33's final block (29ae412) | met |
+| the top routes over the block unchanged | no violation, every net on its track | 0 violations, 1,431 of 1,431 crossing nets on their tracks, 50 of 50 M9 supply pins under a top strap over run 33's abstract (1,436 and 51 of 51 over run 13's); fails on the covered track | `make top-trial` (the abstract of run 33, 29ae412), `top-trial-broken` (CI) | met |
+| hand-off views | each read back by the tool that uses it | GDS, LEF, netlist, SPEF and both modes' SDC read back (both SDC with no warning); each port of the slow and fast Liberty within 0.01 ps of the flat block (tolerance 5 ps or 2%); the check fails, naming the port, on the slow model with one arc moved | `make handoff`, `check-handoff`, `check-handoff-broken` on run 33's final block (29ae412) | met |
 
 ## What is closed and what is open
 
-Closed: the block is signed off (run 34, SIGNOFF PASS, all 29 checks that had something to
-judge, with an empty pending list). That covers the full RTL of every unit at full size, with
+Closed: release 1.0 (commit 44cf06a) is signed off with the release bars (run 35, SIGNOFF PASS,
+all 30 checks that had something to judge, with an empty pending list), as run 34 signed off
+the same final block without them. That covers the full RTL of every unit at full size, with
 the engine review's four findings answered (E1, E3, E4 fixed, E2 not reproduced) and frozen
 again at this version; the testbench and its reference model with the review's directed run;
 the Murphi models; the constraints of both modes; scan stitching by location with its flush
@@ -84,18 +87,13 @@ abstract with the reserved tracks and its check, the chip-level routing trial ov
 it), `make handoff` with every view read back (`make check-handoff`), and the integration
 notes, all from run 33's final block. The build repeats exactly at a fixed thread count: a
 clean clone's synthesis, floorplan, placement and clock trees gave databases identical to run
-29's (the same file hashes), and its global routing the same design (the same DEF; run 32's
-record).
+29's (the same file hashes), its global and detailed routing the same design (the same DEF;
+runs 32 and 35), and its ECO and final stages the same final database as run 33's (the same
+file hash; the GDS the same apart from its dates; run 35).
 
-Open:
+Open (none of these is a sign-off check; each is an aim of our own or a weakness of the
+method, with its best figure and what limits it):
 
-- Release 1.0 is not made. It needs a full `make signoff` from a clean clone with an empty
-  build folder, then `signoff run --release`. That spans more than one working session:
-  detailed routing alone takes 3 h 20 min on 14 threads, and the ECO stage now needs about an
-  hour and 36 GB. The clean clone's first stages (synthesis to global routing) have run, in
-  3.2, 2.8, 31.1, 11.8 and 26.3 minutes beside other work (run 32's record); their inputs are
-  unchanged since. A preview of the release bars (`signoff run --release`) on this build, not
-  a clean clone's, ended SIGNOFF PASS with 30 checks passed (run 34's record).
 - The ECO stage allowed three routing attempts a round, and run 33's first round needed all
   three (6, 1 and 0 violations against held nets). It now allows five (`ECO_ATTEMPTS` in
   `flow/flow.mk`, not a stage input); a block that needs a sixth stops the stage. The held shapes are not merged into
@@ -132,6 +130,27 @@ Open:
   directed sequence; the bench's port-level spacing check alone does not catch a missing read
   gap.
 
+## Release 1.0
+
+Release 1.0 is commit 44cf06a (tag `v1.0`). Later commits change documents only; the release
+record is `runs/35-release.rst`.
+
+- Built from a clean clone with an empty build folder by `make signoff NUM_CORES=8
+  SIGNOFF_ARGS="--release -j 5"` (flow stages at `NUM_CORES=14`). Stage times: synthesis 3.2
+  min, floorplan 2.8, placement 31.1, clock trees 11.8, global routing 26.3 (these five beside
+  other work, at commit 67d574f, whose inputs to them are the release's), routing 160 (2 h 38
+  min of detailed routing, 38.6 GB), ECO and final stages 62.6 (36.0 GB), sign-off 64.3: 362
+  minutes in all.
+- Verdict of `signoff run --release`: SIGNOFF PASS, 30 checks passed, `record` holding all 19
+  figures of `runs/signoff.csv`. The figures equal those in the table above (run 34's), but
+  for the RTL simulation's time.
+- Open at the release, each listed under "What is closed and what is open" with its best
+  figure: the clock trees' aims (clk_core spread 64/63 ps against 60, byte clocks 181 to 203 ps
+  against 150, 5,904 hold cells against 3,206; limited by the byte clocks' 96 clock gates a
+  port, reached at 120 to 150 ps and adding about 70 ps each, and by the hold that every
+  sensor-port input needs against its byte tree), DRC run on sign-off's sample of 79 of 392
+  windows, and the weaknesses of the ECO stage's method.
+
 ## RTL freeze and outline
 
 The RTL is frozen at this version. Its changes since commit 438b96c answer the engine review
@@ -147,7 +166,7 @@ give 634 sites by 507 rows; the outline stays as frozen and the starting utiliza
 by about one point.
 
 The sign-off command is `signoff`; only SIGNOFF PASS is signed off. Run 34 gave it on the
-final block of run 33.
+final block of run 33, and run 35 with the release bars on release 1.0's clean build.
 The block is flat, so sign-off's own timing, on the flat layout, is its flat timing; there is
 no hierarchy whose timing a separate script would have to join.
 
