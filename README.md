@@ -135,8 +135,8 @@ method, with its best figure and what limits it):
 Release 1.0 is commit 44cf06a (tag `v1.0`). Later commits change documents only; the release
 record is `runs/35-release.rst`.
 
-- Built from a clean clone with an empty build folder by `make signoff NUM_CORES=8
-  SIGNOFF_ARGS="--release -j 5"` (flow stages at `NUM_CORES=14`). Stage times: synthesis 3.2
+- Built from a clean clone with an empty build folder by `make synth` to `make final` at
+  `NUM_CORES=14`, then `make signoff NUM_CORES=8 SIGNOFF_ARGS="--release -j 5"`. Stage times: synthesis 3.2
   min, floorplan 2.8, placement 31.1, clock trees 11.8, global routing 26.3 (these five beside
   other work, at commit 67d574f, whose inputs to them are the release's), routing 160 (2 h 38
   min of detailed routing, 38.6 GB), ECO and final stages 62.6 (36.0 GB), sign-off 64.3: 362
