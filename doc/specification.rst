@@ -28,8 +28,8 @@ instantiates units and wires them. Widths below are at the default ``PIXEL_LANES
        or 4 lanes into up to 4 bytes a cycle, drops bursts with SoT errors
    * - ``csirx_beat_pack`` (x8)
      - byte
-     - packs merged bytes into 16-byte beats, a packet starting on a new beat, and tags
-       each beat
+     - packs merged bytes into 16-byte beats, a packet starting on a new beat, tags each
+       beat, and drops a burst shorter than a packet header
    * - ``csirx_port_fifo`` (x8)
      - byte, core
      - 64 beats in two ``csirx_fifo_ram``, the tag array in flops, Gray pointers, overflow

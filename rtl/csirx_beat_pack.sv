@@ -2,7 +2,8 @@
 // Merged bytes fill a 16-byte beat from byte 0 up, and a packet always starts a new beat.
 // A full beat is held until the next bytes or the burst end arrive, so that the last beat
 // of a packet always carries eop and its byte count. The beat register is also the FIFO's
-// write data, and a packet's last beat is written in the cycle after its end.
+// write data, and a packet's last beat is written in the cycle after its end. A burst of
+// fewer than 4 bytes holds no header and is never written.
 module csirx_beat_pack (
   input  logic         clk,
   input  logic         rst,
@@ -76,8 +77,12 @@ module csirx_beat_pack (
     end
   end
 
-  // Output towards the FIFO write
-  assign out_valid = tail_pending | emit_full;
+  // Output towards the FIFO write. Bytes that a beat does not write keep the packet before,
+  // so a burst shorter than a header is dropped rather than decoded from them.
+  logic runt;
+
+  assign runt = first & (fill < 5'd4);
+  assign out_valid = (tail_pending & ~runt) | emit_full;
   assign out_data = beat;
   assign out_tag = tail_pending ? {first, 1'b1, 1'b0, fill[3:0]} : {first, in_end & ~in_valid, 1'b0, 4'd0};
 
