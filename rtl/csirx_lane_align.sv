@@ -125,17 +125,27 @@ module csirx_lane_align (
   assign clear = (state == WAIT_IDLE) | ((state == SYNC) & ~burst_live)
                | drop_silent | drop_error | burst_end;
 
+  // A dropped burst lasts at least 3 byte clocks past the dropping byte, since a used lane
+  // may still start that late inside the skew and must not open a burst of its own.
+  logic [1:0] settle;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= WAIT_IDLE;
+      settle <= '0;
     end else if (drop_silent | drop_error) begin
       state <= WAIT_IDLE;
+      settle <= 2'd2;
     end else if (start_run) begin
       state <= RUN;
     end else if (burst_end) begin
       state <= SYNC;
-    end else if ((state == WAIT_IDLE) & ~(|(active_q & used))) begin
-      state <= SYNC;
+    end else if (state == WAIT_IDLE) begin
+      if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
+      end else if (~(|(active_q & used))) begin
+        state <= SYNC;
+      end
     end
   end
 
