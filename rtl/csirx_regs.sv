@@ -229,15 +229,19 @@ module csirx_regs #(
     end
   end
 
-  // Clears written, posted to the core
+  // Clears written, posted to the core. A request during a register reset is never
+  // acknowledged, so it clears nothing.
+  logic              clear_write;
   logic [CLEARS-1:0] clear_written;
+
+  assign clear_write = write && !reg_rst;
 
   always_comb begin
     clear_written = '0;
-    if (write && is_counter) begin
+    if (clear_write && is_counter) begin
       clear_written[{1'b0, port_index, reg_addr[4:2]}] = 1'b1;
     end
-    if (write && is_perf_ctrl) begin
+    if (clear_write && is_perf_ctrl) begin
       clear_written[64] = reg_wdata[0];
     end
   end
