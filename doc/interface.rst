@@ -49,13 +49,18 @@ is in the specification (section Resets).
        that has already put words on the output is ended by one word with no bytes kept,
        ``m_axis_tlast`` and the packet error flag. Other ports are not affected.
    * - ``core_rst_n``
-     - The arbiter, the engine, every context, the output stage and every FIFO are cleared.
-       ``m_axis_tvalid`` is low during reset. Each port's byte side is also held in reset
-       and drops its input until the first start of transmission after the reset ends.
-       Counter reads answered during the reset return zero.
+     - The arbiter, the engine, every context, the output stage and every FIFO are cleared,
+       and so are the error counters and the performance figures. ``m_axis_tvalid`` is low
+       during reset. Each port's byte side is also held in reset and drops its input until
+       the first start of transmission after the reset ends. Counter reads answered during
+       the reset return zero.
    * - ``reg_rst_n``
-     - Every register returns to its default, and the defaults are sent again to the core
-       and byte sides. ``reg_ack`` stays low during reset.
+     - Every configuration register returns to its default, and the defaults are sent again
+       to the core and byte sides. The error counters and the performance figures keep their
+       values. ``reg_ack`` stays low during reset, and a write presented while ``reg_rst_n``
+       is asserted is never acknowledged and has no effect, also when it clears a counter or
+       writes ``PERF_CTRL``. A request still held after the reset ends is taken then as a new
+       access.
 
 A port is out of reset only after its byte clock has run: after ``pN_rst_n`` or
 ``core_rst_n`` the core side waits for a reset-done flag from the byte side, so a port whose
@@ -213,17 +218,34 @@ Sensor ports
 A lane takes part in a burst when its ``rx_active_hs`` is high. The port uses lanes 0 to L-1,
 where L is the lane count of ``PORT_CFG`` (1, 2 or 4); the other lanes are ignored. Each lane
 raises ``rx_sync_hs`` together with ``rx_valid_hs`` for its first byte, and then presents one
-byte in every cycle in which ``rx_valid_hs`` is high. The lanes' first bytes may arrive up to
-3 byte clocks apart, and the port removes this skew. The packet's bytes are distributed over
-the lanes in turn: byte i is on lane i mod L. A lane's burst ends when its
+byte in every cycle in which ``rx_valid_hs`` is high. Between its first and last byte a lane
+lowers ``rx_valid_hs`` only in a cycle in which it is low on every used lane. The lanes' first
+bytes may arrive up to 3 byte clocks apart, and the port removes this skew. The packet's bytes
+are distributed over the lanes in turn: byte i is on lane i mod L. A lane's burst ends when its
 ``rx_active_hs`` falls, and lanes may end one byte apart, as the packet length dictates.
 
-Each HS burst carries exactly one packet. The packet's end is the end of the burst, so its
-real length is the number of bytes received. A burst in which any used lane reports
-``rx_err_sot_sync_hs``, or in which a used lane has not synchronized 3 byte clocks after the
-first, is dropped and counted in ``SOT_ERR``. Bytes that arrive before ``PORT_CFG`` is taken
-or while the port is in reset are dropped, burst by burst: a burst already started when the
-port leaves reset is dropped whole.
+Each HS burst carries exactly one packet. The packet's end is the end of the burst, so its real
+length is the number of bytes received. A burst of fewer than 4 bytes holds no packet header.
+It is dropped and counted in no counter, except that a used lane that carries none of its bytes
+(1 byte on 2 lanes, or up to 3 on 4 lanes) never synchronizes, so the burst counts in
+``SOT_ERR`` as below. Bytes that arrive before ``PORT_CFG`` is taken or while the port is in
+reset are dropped, burst by burst: a burst already started when the port leaves reset is
+dropped whole.
+
+A burst is dropped and counted in ``SOT_ERR`` when a used lane reports ``rx_err_sot_sync_hs``
+before every used lane has synchronized (the cycle of the last sync byte included), or when a
+used lane has not synchronized 3 byte clocks after the first. A later ``rx_err_sot_sync_hs`` in
+the burst is ignored. A burst in which no used lane synchronizes is ignored and counted
+nowhere, unless a used lane reports ``rx_err_sot_sync_hs`` in it. Used-lane activity that
+starts within 3 byte clocks after the byte clock that reported the error (or of the time-out)
+belongs to the dropped burst, so a late lane inside the allowed skew opens no second burst and
+no second count. A lane more than 3 byte clocks late whose activity starts after the other
+lanes have ended may count a second ``SOT_ERR``, and whether it does is free.
+
+Between two bursts of a port every used lane must be inactive for at least 2 byte clocks, which
+D-PHY's LP states give many times over. A dropped burst ends when every used lane is inactive
+and the 3 byte clocks after the error or time-out have passed, and the next burst is taken
+after that.
 
 Each port buffers 64 beats of 16 bytes. A packet that finds the buffer full after some of its
 beats were written loses its remaining bytes, is counted in ``OVERFLOW`` and reaches the output
@@ -262,20 +284,26 @@ bit set is an error in the ECC itself, which also counts ``ECC_CORR`` and change
 Any other non-zero syndrome is uncorrectable: the packet is dropped and counted in
 ``ECC_ERR``.
 
-A data type below 10h is a short packet of exactly 4 bytes. Frame start (00h) and frame end
-(01h) carry the frame number in ``WC``, and line start (02h) and line end (03h) the line
-number. Other short packets (04h to 0Fh) are accepted and ignored. A long packet has ``WC``
-payload bytes followed by a 2-byte CRC, low byte first. The CRC is CRC-16 with polynomial
-x^16 + x^12 + x^5 + 1, seed FFFFh, bits taken least significant first and no final inversion
-(the check value of the ASCII string "123456789" is 6F91h). A long packet whose CRC does not
-match is delivered with the packet error flag and counted in ``CRC_ERR``.
+A data type below 10h is a short packet of 4 bytes, and any bytes after them are ignored and
+counted nowhere. Frame start (00h) and frame end (01h) carry the frame number in ``WC``, and
+line start (02h) and line end (03h) the line number. Other short packets (04h to 0Fh) are
+accepted and ignored. A long packet has ``WC`` payload bytes followed by a 2-byte CRC, low byte
+first. The CRC is CRC-16 with polynomial x^16 + x^12 + x^5 + 1, seed FFFFh, bits taken least
+significant first and no final inversion (the check value of the ASCII string "123456789" is
+6F91h). A long packet whose CRC does not match is delivered with the packet error flag and
+counted in ``CRC_ERR``.
 
-A long packet whose real length is not ``WC`` + 6 is counted in ``LEN_ERR`` and delivered
-with the packet error flag. When it is shorter, the line ends with the bytes received, all
-taken as payload, and no CRC is checked. When it is longer, the bytes beyond ``WC`` + 6 are
-ignored. A packet on a virtual channel whose bit in ``VC_ENABLE`` is clear is dropped and
-counted in ``VC_DROP``. A long packet of a data type not listed below is dropped and counted
-in ``DT_DROP``. Dropped packets produce no output.
+A long packet whose real length is not ``WC`` + 6 is counted in ``LEN_ERR`` and delivered with
+the packet error flag. When it is shorter, the line ends with the bytes received, all taken as
+payload, and no CRC is checked. When it is longer, the bytes beyond ``WC`` + 6 are ignored. A
+packet cut by an overflow (section Sensor ports) is counted in ``OVERFLOW`` and not in
+``LEN_ERR``, and in ``CRC_ERR`` only when its whole CRC arrived before the cut and does not
+match.
+
+A packet on a virtual channel whose bit in ``VC_ENABLE`` is clear is dropped and counted in
+``VC_DROP``, also when its data type is unknown. A long packet on an enabled channel of a data
+type not listed below is dropped and counted in ``DT_DROP``. Dropped packets produce no output
+and are never counted in ``CRC_ERR`` or ``LEN_ERR``.
 
 Pixel formats
 -------------
@@ -346,7 +374,7 @@ contiguous from lane 0, and both bytes of a lane are kept or neither.
      - virtual channel
    * - 12:7
      - dt
-     - data type of the packet
+     - data type of the packet, for a line that of its first packet
    * - 13
      - frame_start
      - frame start short packet (word with no bytes kept)
@@ -368,12 +396,30 @@ contiguous from lane 0, and both bytes of a lane are kept or neither.
 
 A frame start or frame end packet produces one word with no bytes kept, ``m_axis_tlast`` low,
 its flag set and the frame number from the packet. The line number of such a word is zero.
-Line numbers count long packets of the channel since its frame start, from 1, unless line
-sync is enabled for the channel. With line sync, a line start packet produces no word but
-sets the line number, and the line spans every long packet up to the channel's line end
-packet. Its first word carries ``line_start``, and the line end produces the line's last
-word: the held partial word, or a word with no bytes kept when nothing is held. Each of a
-line's words carries the same port, vc, dt, frame and line fields.
+Without line sync, line numbers count the channel's delivered long packets since its frame
+start, from 1, and dropped packets do not count. Until a channel's first frame start after a
+port or core reset, its frame number is 0 and its lines count from 1. With line sync, a line
+start packet produces no word but sets the line number, and the line spans every long packet up
+to the channel's line end packet. Its first word carries ``line_start``, and the line end
+produces the line's last word: the held partial word, or a word with no bytes kept when nothing
+is held. Each of a line's words carries the same port, vc, dt, frame and line fields, with line
+sync whenever the line's packets come between one line start and its line end.
+
+A channel with line sync follows the rules below for any order of packets. They matter when a
+header dropped for an uncorrectable ECC error leaves a line start, line end or frame start
+missing, or one of them seemingly doubled:
+
+- A line start only sets the line number.
+- A long packet joins the open line, or opens one when none is open, and leaves the line
+  number as it is.
+- A line end ends the open line. When no line is open, it produces one word with no bytes
+  kept, ``line_start`` and ``m_axis_tlast``, whose dt is free.
+- A frame start sets the frame number and sets the line number to 0, without ending an open
+  line.
+
+Every word carries the frame and line numbers as they stand at the packet that produces it, so
+the words of one line can then carry different frame and line fields. The components of a
+packet that joins a line of another data type are free.
 
 A line's last word carries ``m_axis_tlast``, and ``packet_error`` when any of its packets had
 a CRC, length or overflow error, or ended by a port reset. The last word is sent only once
@@ -388,15 +434,15 @@ other output stable until the word is taken.
 Register map
 ------------
 
-An access starts when ``reg_req`` is high and the previous access has finished. The
-register side answers with ``reg_ack`` high for one cycle, with ``reg_rdata`` valid in that
-cycle for a read. The requester holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` until
-``reg_ack`` and lowers ``reg_req`` in the cycle after it; ``reg_req`` must be low for at least
-one cycle between accesses. Writes are acknowledged within 3 ``reg_clk`` cycles and never
-wait for another clock. Reads of counters and performance figures cross to the core clock
-and are acknowledged within 16 ``reg_clk`` cycles. Unmapped addresses read zero, and writes
-to them are ignored. Bits that the table below does not define read zero, and writes to them
-are ignored.
+An access starts when ``reg_req`` is high and the previous access has finished. The register
+side answers with ``reg_ack`` high for one cycle, with ``reg_rdata`` valid in that cycle for a
+read. The requester holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack`` and
+lowers ``reg_req`` in the cycle after it; ``reg_req`` must be low for at least one cycle
+between accesses. Writes, and reads of ``ID``, ``PARAMS``, ``PERF_CTRL``, the configuration
+registers and unmapped addresses, are acknowledged within 3 ``reg_clk`` cycles and never wait
+for another clock. Reads of counters and performance figures cross to the core clock and are
+acknowledged within 16 ``reg_clk`` cycles. Unmapped addresses read zero, and writes to them are
+ignored. Bits that the table below does not define read zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +464,7 @@ are ignored.
      - 7:0 pixel lanes, 11:8 ports
    * - 010h
      - ``PERF_CTRL``
-     - WO
+     - WO, reads 0
      - n/a
      - writing bit 0 clears the four performance registers
    * - 014h
@@ -460,18 +506,21 @@ are ignored.
 The counters of port N, i = 0 to 7: ``ECC_CORR``, ``ECC_ERR``, ``CRC_ERR``, ``LEN_ERR``,
 ``VC_DROP``, ``DT_DROP``, ``OVERFLOW``, ``SOT_ERR``. Each counts packets and stops at FFFFh.
 
-Configuration writes are acknowledged at once. ``VC_ENABLE`` and ``LINE_SYNC`` take effect in
-the core within 16 ``reg_clk`` cycles, at a packet boundary of each channel. ``PORT_CFG`` is
-taken by the byte side at the next start of transmission after it arrives, and the latest
-value written is always the one that arrives, also when several writes are made while the
-byte clock is stopped. While the byte clock runs, it arrives within 16 ``reg_clk`` cycles
-plus 16 byte-clock cycles after the write is acknowledged (the bound that the bench's
-``lanes`` run waits; no tighter bound is stated). A burst uses the lane count in effect at its
-start, so the sensor changes its own lane count only after that time and between bursts; no
-further gap between bursts is needed. After a port or core reset the byte side uses the value
-last written to ``PORT_CFG``, which the register block sends again; a register reset returns
-``PORT_CFG`` to its default, which is then sent. A read of a configuration register returns
-the last value written.
+A read of a configuration register returns the last value written. ``VC_ENABLE`` and
+``LINE_SYNC`` take effect in the core within 16 ``reg_clk`` cycles, at a packet boundary of
+each channel. When a channel's ``LINE_SYNC`` bit changes while that channel has a line open,
+the outcome for that line is free.
+
+``PORT_CFG`` is taken by the byte side between bursts, and the byte side ends with the latest
+value written. While the byte clock runs, a value arrives within 16 ``reg_clk`` cycles plus 16
+byte-clock cycles after its write is acknowledged. After several writes while its clock is
+stopped, the byte side takes the first of them when the clock starts and the latest within the
+same bound, counted from the clock's start. A burst uses the lane count in effect at its start,
+so when the lane count changes the sensor keeps every lane inactive from the write (or the
+clock's start) to the end of that bound. After a port or core reset the register block sends
+the value last written again, and the byte side has it and takes bursts within the same bound
+after the reset ends, or after its clock starts when the clock was stopped. A register reset
+returns ``PORT_CFG`` to its default, which is then sent.
 
 Where requests meet:
 
