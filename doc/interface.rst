@@ -296,9 +296,9 @@ counted in ``CRC_ERR``.
 A long packet whose real length is not ``WC`` + 6 is counted in ``LEN_ERR`` and delivered with
 the packet error flag. When it is shorter, the line ends with the bytes received, all taken as
 payload, and no CRC is checked. When it is longer, the bytes beyond ``WC`` + 6 are ignored. A
-packet cut by an overflow (section Sensor ports) is counted in ``OVERFLOW`` and not in
-``LEN_ERR``, and in ``CRC_ERR`` only when its whole CRC arrived before the cut and does not
-match.
+packet cut by an overflow (section Sensor ports) before its CRC has arrived is counted in
+``OVERFLOW`` alone. When a packet longer than ``WC`` + 6 is cut after its CRC, whether it also
+counts in ``CRC_ERR`` or ``LEN_ERR`` is free.
 
 A packet on a virtual channel whose bit in ``VC_ENABLE`` is clear is dropped and counted in
 ``VC_DROP``, also when its data type is unknown. A long packet on an enabled channel of a data
@@ -405,21 +405,9 @@ produces the line's last word: the held partial word, or a word with no bytes ke
 is held. Each of a line's words carries the same port, vc, dt, frame and line fields, with line
 sync whenever the line's packets come between one line start and its line end.
 
-A channel with line sync follows the rules below for any order of packets. They matter when a
-header dropped for an uncorrectable ECC error leaves a line start, line end or frame start
-missing, or one of them seemingly doubled:
-
-- A line start only sets the line number.
-- A long packet joins the open line, or opens one when none is open, and leaves the line
-  number as it is.
-- A line end ends the open line. When no line is open, it produces one word with no bytes
-  kept, ``line_start`` and ``m_axis_tlast``, whose dt is free.
-- A frame start sets the frame number and sets the line number to 0, without ending an open
-  line.
-
-Every word carries the frame and line numbers as they stand at the packet that produces it, so
-the words of one line can then carry different frame and line fields. The components of a
-packet that joins a line of another data type are free.
+With line sync, a header dropped for an uncorrectable ECC error can leave a line start, line
+end or frame start missing, or seemingly doubled. The channel's words for such a sequence are
+free.
 
 A line's last word carries ``m_axis_tlast``, and ``packet_error`` when any of its packets had
 a CRC, length or overflow error, or ended by a port reset. The last word is sent only once
