@@ -57,7 +57,7 @@ instantiates units and wires them. Widths below are at the default ``PIXEL_LANES
      - partial word merge, full and last words
    * - ``csirx_out_stage``
      - core
-     - output register, skid buffer, ``m_axis_tready`` capture, the engine hold
+     - output queue of three entries, ``m_axis_tready`` capture, the engine hold
    * - ``csirx_engine``
      - core
      - the engine pipeline from E0 to the output stage, built from the units above
@@ -109,12 +109,12 @@ The read pipeline is G0 grant register, G1 tile read address and read enable, G2
 G3 tile read station, G4 merge station, E0 engine input register. With no hold a grant
 registered in cycle t puts the burst's first beat into E0 at t+5.
 
-G1 leaves one read slot empty after the last beat of every packet that spans more than one
-beat (a gap beat, with ``eop`` set and ``sop`` clear in the tile's tag flops). This read gap
-reaches E1 in the cycle in which the merge stage may need a second slot for a line end (see
-Engine pipeline). Inside a burst the tile pauses for one cycle and the rest of the burst
-follows. When a burst's last beat is a gap beat, the arbiter makes its next grant one cycle
-later, so every burst still reaches E0 at t+5.
+When the last beat of a burst ends a packet (``eop`` set in the tile's tag flops), the read
+slot after the burst stays empty. On a port with line sync on any channel, the empty slot
+follows every burst in which a packet ended. This read gap gives the output a cycle without a
+new word, in which a line end's second word can leave before the next port's words (see
+Output slots). The arbiter makes the gap by granting one cycle later, so every burst still
+reaches E0 at t+5.
 
 .. list-table::
    :header-rows: 1
@@ -137,27 +137,25 @@ later, so every burst still reaches E0 at t+5.
    * - ``in_valid``, ``in_data``, ``in_tag``, ``in_port[2:0]``, ``in_first``
      - read_merge, engine
      - OR of the two G4 merge stations, registered at E0 inside the engine
-   * - ``pause[n]``
-     - port_fifo, arbiter
-     - registered; tile n issued a gap beat at the last edge and has beats of the burst left
+   * - ``line_sync[n][15:0]``
+     - regs, port_fifo
+     - configuration; any bit set makes every burst that ended a packet leave a read gap
    * - ``head_gap[n]``
      - port_fifo, arbiter
-     - registered; the next beat that tile n will read is a gap beat
+     - registered; the next beat that tile n will read ends a packet
    * - ``tail_gap[n]``
      - port_fifo, arbiter
-     - tile n reads the last beat of its burst at the next edge, and it is a gap beat
+     - tile n reads the last beat of its burst at the next edge, and a read gap follows it
    * - ``hold``
      - engine, arbiter, port_fifo, read_merge
      - registered; while high nothing from G0 to G4 changes and every ``ren_in`` is low
 
 The arbiter grants back to back: after a grant of L beats in cycle t the next grant is in
-cycle t+L, plus one cycle for each read gap of the burst, so the read bus carries a beat in
-every cycle but the gaps while ports hold credits. The burst does not count down while its
-tile pauses. The grant that would follow a burst whose last beat is a gap beat waits one
-cycle, which the arbiter sees from ``tail_gap`` one cycle ahead, or, for a one-beat burst,
-from the granted tile's ``head_gap`` in the grant's own cycle. ``head_gap`` samples the tag
-flops in every cycle, but the flags are used only for beats already counted in
-``port_avail``, whose tags no longer change.
+cycle t+L, or t+L+1 when a read gap follows the burst, so the read bus carries a beat in
+every cycle but the gaps while ports hold credits. The arbiter sees the gap from ``tail_gap``
+one cycle ahead, or, for a one-beat burst, from the granted tile's ``head_gap`` in the
+grant's own cycle. ``head_gap`` samples the tag flops in every cycle, but the flags are used
+only for beats already counted in ``port_avail``, whose tags no longer change.
 
 Engine interfaces (core clock)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -225,30 +223,17 @@ Stages are counted from the cycle in which a beat is registered at E0, with
      - rotate, merge with the partial word; group B written back
    * - E7, E8
      - 7, 8
-     - output register with one skid entry, output port register
+     - output queue of three entries, output port register
 
-This differs from the plan in three ways. The context read is issued at E0 rather than
+This differs from the plan as follows. The context read is issued at E0 rather than
 prefetched during G1 to G4, so the grant is not used by the engine. CRC, word count and
 packet type are kept per port in flops, because a port has one open packet at a time. A line
 under line sync spans packets of other channels, so what the line end needs is kept per
 context: the line's data type in group A (the merge state, taken from the line's first long
 packet), and its error flag in group B beside the partial word, set by every packet of the
 line that ends in error and read by the line end. There is no burst-deep buffer at the engine
-input, so only 16 pixel lanes are built (see Pixel lanes).
-
-A line's last beat takes a second slot when it makes two output words, as the plan's rule
-for output slots says. The merge state carries each context's partial-word count for that
-decision, so it is made only at E1. The slot is therefore prepared at G1: the read gap behind
-a multi-beat packet's last beat arrives at E1 just as the merge stage takes the second slot,
-and no later beat waits in the input buffer. A gap that the line end does not need is lost.
-At 16 lanes a one-beat packet never makes two words and never leaves whole pixel groups in
-the residue, so short packets get no gap. The cost is one cycle per long packet, under 2% at
-lines of 1 KB (the bench's ``workload`` rate fell from 142.6 to 141.0 Gbps), and the grant
-latency stays 5. An earlier version held the engine input for the second slot instead. When
-line ends came close together, such as two bursts that each ended a line with two words or a
-line end followed by a frame end, later beats waited in the input buffer and behind its
-hold, and the engine latency reached 10 cycles in the design review's worked case. A version
-before that gave every line end a slot of its own and reached 11.
+input, so only 16 pixel lanes are built (see Pixel lanes). A line end that makes two words
+takes no second slot (see Output slots).
 
 The context read and the byte counts of a header beat start from the raw header bits, and
 the corrected fields reach E1 from the decoder. A header is replayed only when its correction
@@ -267,6 +252,42 @@ writes at the same edge forwarded. The port select then stays off the byte count
 the head port bit, its fan-out of 65 to the per-port registers, the 8:1 select and the byte
 count into ``e1_payload`` made the worst setup path of sign-off run 15 (-18.2 ps at the slow
 corner).
+
+Output slots
+~~~~~~~~~~~~
+
+A slot makes at most one word at E6, except a line end. A line's last beat ends the line in
+its own slot, and when the partial word and the beat's components come to more than 16
+components, it makes two words: a full word, and the line's last word with the rest. For
+example, a RAW8 line of word count 26 leaves 12 components from its header beat in the partial
+word, and its last beat brings 14 more. The full word leaves the merge as usual, the other 10
+components stay rotated in the partial word register, and the last word is taken from there.
+The output stage writes both words into its queue in the same cycle.
+
+With ``m_axis_tready`` high a queued second word delays every later word by one cycle, until
+a slot that makes no word lets the queue catch up. The engine latency is therefore 8 cycles,
+or 9 while a second word waits. The bench's directed runs reach 9 where a frame end, or a line
+end packet of another channel, follows a two-word line end in the same burst. The queue has
+three entries for this, and its registered hold looks one slot ahead. It is raised only when
+the words of the slot that reaches E6 next would not fit after the edge.
+
+A second word must leave before the next one is made, or the hold costs a cycle and the
+latency reaches 10. At 16 lanes slots without a word come often enough:
+
+- The header beat of a line's first packet makes no word, because it brings at most 12
+  components into an empty partial word. Two line ends of one port therefore always have
+  such a slot between them.
+- After a burst's last line end, frame and line boundaries can still make words up to the
+  burst's end. A burst that ends with a packet end is followed by a read gap.
+- Under line sync, the header of a packet that continues a line can make a word, and so can
+  the beats after it. On a port with line sync, every burst in which a packet ended is
+  followed by a read gap.
+
+A read gap costs at most one cycle per burst, so the rate keeps to the requirement of one lost
+cycle per context switch. The plan gives a line end that makes two words a second slot. We
+do not, because whether a line end makes two words is known only at E1, so the slot would
+cost a cycle at the engine input or a read gap after every long packet, once per line rather
+than once per context switch.
 
 Pixel lanes
 -----------

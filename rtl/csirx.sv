@@ -228,9 +228,9 @@ module csirx #(
   logic             grant_valid;
   logic [2:0]       grant_port;
   logic [3:0]       grant_len;
-  logic [7:0]       pause;
   logic [7:0]       head_gap;
   logic [7:0]       tail_gap;
+  logic [127:0]     line_sync;
 
   for (genvar n = 0; n < 8; n++) begin : g_port
     logic         align_valid;
@@ -292,7 +292,7 @@ module csirx #(
       .grant_valid     (grant_valid),
       .grant_port      (grant_port),
       .grant_len       (grant_len),
-      .pause           (pause[n]),
+      .line_sync       (line_sync[16*n +: 16]),
       .head_gap        (head_gap[n]),
       .tail_gap        (tail_gap[n]),
       .port_avail      (port_avail[7*n +: 7]),
@@ -317,7 +317,6 @@ module csirx #(
     .clk          (clk_core),
     .rst          (rst),
     .hold         (hold),
-    .pause        (pause),
     .head_gap     (head_gap),
     .tail_gap     (tail_gap),
     .port_avail   (port_avail),
@@ -346,7 +345,6 @@ module csirx #(
 
   // Engine
   logic [127:0] vc_enable;
-  logic [127:0] line_sync;
   logic [5:0]   event_valid;
   logic [17:0]  event_port;
   logic         perf_accept;

@@ -4,13 +4,12 @@
 // A new grant can only follow those within one or two cycles when they used up the port's
 // whole credit, so their ports are simply left out of that decision. Ports with beats are
 // served round-robin in bursts of up to 8 beats, and the next grant follows a burst of L
-// beats L cycles later, plus one cycle for each read gap that the tile leaves after a
-// packet's last beat. Nothing is granted while the engine holds.
+// beats L cycles later, or L + 1 cycles later when the burst's last beat ends a packet.
+// Nothing is granted while the engine holds.
 module csirx_arbiter (
   input  logic        clk,
   input  logic        rst,
   input  logic        hold,
-  input  logic [7:0]  pause,
   input  logic [7:0]  head_gap,
   input  logic [7:0]  tail_gap,
   input  logic [55:0] port_avail,
@@ -56,15 +55,12 @@ module csirx_arbiter (
   assign first_upper = upper & ~(upper - 8'd1);
   assign first_any = request & ~(request - 8'd1);
   assign pick = (upper != 8'd0) ? first_upper : first_any;
-  // The burst in flight does not count down while its tile pauses, and the next grant
-  // waits a cycle when the burst's last read is a gap beat: known ahead from the tile,
-  // or from the granted tile's next beat for a one-beat burst.
-  logic paused;
+  // The next grant waits a cycle when the burst's last beat ends a packet: known ahead
+  // from the tile, or from the granted tile's next beat for a one-beat burst.
   logic last_gap;
 
-  assign paused = pause != 8'd0;
   assign last_gap = (tail_gap != 8'd0) | (grant_valid & (grant_len == 4'd1) & head_gap[grant_port]);
-  assign decide = ~hold & ~paused & ~last_gap & (busy == 3'd0) & (request != 8'd0);
+  assign decide = ~hold & ~last_gap & (busy == 3'd0) & (request != 8'd0);
 
   always_comb begin
     pick_port = 3'd0;
@@ -90,7 +86,7 @@ module csirx_arbiter (
         grant_len <= pick_len;
         busy <= pick_len[2:0] - 3'd1;
         above_last <= ~((pick << 1) - 8'd1);
-      end else if (busy != 3'd0 && !paused) begin
+      end else if (busy != 3'd0) begin
         busy <= busy - 3'd1;
       end
     end

@@ -49,7 +49,7 @@ module csirx_engine #(
   localparam int RESIDUE_BYTES = (P < 16) ? 10 : 6;
   localparam int RESIDUE_INDEX = $clog2(RESIDUE_BYTES + 1);
   localparam int BEAT = 146;
-  localparam int MERGE_BITS = 47;
+  localparam int MERGE_BITS = 43;
   localparam int UNPACK_BITS = 53;
 
   // Data type to unpacking class
@@ -562,7 +562,6 @@ module csirx_engine #(
   localparam int LINE_TYPE = 32;
   localparam int OPEN = 38;
   localparam int RESIDUE = 39;
-  localparam int COUNT = 43;
 
   logic [MERGE_BITS-1:0] merge_view;
   logic [6:0]            e2_ctx;
@@ -648,7 +647,11 @@ module csirx_engine #(
 
   logic [STEP_USED-1:0] step [RESIDUE_SLOTS];
   logic [STEP_USED-1:0] pseudo_step;
+
+  // Bits 10:9 (groups left, any components) serve only the residue passes below 16 lanes
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [10:0]          step_sel;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]           residue;
   logic                 slot_active;
   logic [4:0]           components;
@@ -694,117 +697,38 @@ module csirx_engine #(
     end
   end
 
-  logic any_components;
-
   assign residue = state[RESIDUE +: 4];
   assign slot_active = merge_pseudo | active;
   assign components = slot_active ? step_sel[8:4] : 5'd0;
-  assign any_components = slot_active & step_sel[9];
   assign residue_next = slot_active ? step_sel[3:0] : residue;
 
-  // Components in the context's partial word, kept with the merge state so that a line's
-  // last beat knows whether it makes two words. Each copy of the state is checked ahead
-  // of the select, as for the step. Result: {past one word, at least one word}
-  function automatic logic [1:0] fill(input logic [4:0] added, input logic [3:0] count,
-                                      input logic fresh);
-    logic [5:0] total;
-    total = (fresh ? 6'd0 : 6'(count)) + 6'(added);
-    fill = {total > 6'(P), total >= 6'(P)};
-  endfunction
-
-  logic [1:0] fill_e2;
-  logic [1:0] fill_e3;
-  logic [1:0] fill_e4;
-  logic [1:0] fill_view;
-  logic [1:0] fill_sel;
-
-  assign fill_e2 = fill(step_e2[8:4], e2_state[COUNT +: 4], e1_sop);
-  assign fill_e3 = fill(step_e3[8:4], e3_state[COUNT +: 4], e1_sop);
-  assign fill_e4 = fill(step_e4[8:4], e4_state[COUNT +: 4], e1_sop);
-  assign fill_view = fill(step_view[8:4], merge_view[COUNT +: 4], e1_sop);
-
-  always_comb begin
-    if (select_e2) begin
-      fill_sel = fill_e2;
-    end else if (next_hit_e3) begin
-      fill_sel = fill_e3;
-    end else if (next_hit_e4) begin
-      fill_sel = fill_e4;
-    end else begin
-      fill_sel = fill_view;
-    end
-  end
-
-  // Line end: a line's last beat ends the line in its own slot, unless it makes two
-  // words or leaves whole groups, and then one more slot ends the line. Residue passes
-  // keep the extra slot whenever they bring components.
+  // Line end: a line's last beat ends the line in its own slot, also when it makes two
+  // words, which the packer sends out from that one slot.
   logic end_due;
   logic terminate;
-  logic two_words;
-  logic hold_allowed;
   logic split;
   logic line_end;
   logic extra;
 
   assign end_due = merge_pseudo ? e2_end_due : ((active & e1_packet_end & ~e1_sync) | line_end_packet);
   assign terminate = merge_beat & e1_term;
-  assign two_words = merge_pseudo | step_sel[10] | (hold_allowed ? fill_sel[1] : fill_sel[0]);
-  assign split = end_due & any_components & two_words;
   assign line_end = terminate | (end_due & ~split);
-
-  // A word filled before the packet's last beat is not held for m_axis_tlast. At 16
-  // lanes a slot's components always reach into its own beat. Below 16, residue passes
-  // can fill a word late, so we track where the last beat's bytes start in the window
-  // (the boundary) and hold only a word whose last component reaches into them.
-
-  if (P < 16) begin : g_boundary
-    logic [RESIDUE_SLOTS-1:0] step_hold;
-    logic [3:0]               step_boundary [RESIDUE_SLOTS];
-    logic                        pseudo_hold;
-    logic [3:0]                  pseudo_boundary;
-    logic [3:0]                  boundary;
-
-    always_comb begin
-      for (int r = 0; r < RESIDUE_SLOTS; r++) begin
-        logic [4:0] consumed;
-        consumed = step[r][15:11];
-        step_hold[r] = consumed > 5'(r);
-        step_boundary[r] = step_hold[r] ? 4'd0 : 4'(5'(r) - consumed);
-      end
-    end
-
-    assign pseudo_hold = pseudo_step[15:11] > {1'b0, boundary};
-    assign pseudo_boundary = pseudo_hold ? 4'd0 : 4'({1'b0, boundary} - pseudo_step[15:11]);
-    assign hold_allowed = merge_pseudo ? pseudo_hold : step_hold[residue[RESIDUE_INDEX-1:0]];
-
-    always_ff @(posedge pipe_clk) begin
-      boundary <= merge_pseudo ? pseudo_boundary : step_boundary[residue[RESIDUE_INDEX-1:0]];
-    end
-  end else begin : g_no_boundary
-    assign hold_allowed = 1'b1;
-  end
 
   // Whole groups must not stay in the residue past a packet, since the next packet may
   // have another data type. Below 16 lanes the window also limits the residue to 6 bytes
-  // before a full beat. Either takes a residue pass in the next slot.
-  logic groups_left;
-
-  assign groups_left = active & e1_packet_end & step_sel[10];
-
+  // before a full beat. Either takes a residue pass in the next slot, and a line end waits
+  // for the last pass. At 16 lanes a beat never leaves a whole group behind, so there are
+  // no residue passes.
   if (P < 16) begin : g_residue_pass
+    logic groups_left;
+
+    assign groups_left = active & e1_packet_end & step_sel[10];
+    assign split = end_due & slot_active & step_sel[9] & step_sel[10];
     assign extra = split | (merge_valid & ~end_due & ~terminate & (groups_left | (residue_next > 4'd6)));
   end else begin : g_no_residue_pass
-    assign extra = split | (~end_due & groups_left);
+    assign split = 1'b0;
+    assign extra = 1'b0;
   end
-
-  // Partial word count after the slot, modulo the lane count
-  logic [3:0] count_base;
-  logic [5:0] count_total;
-  logic [3:0] count_next;
-
-  assign count_base = line_begin ? 4'd0 : state[COUNT +: 4];
-  assign count_total = 6'(count_base) + 6'(components);
-  assign count_next = (count_total >= 6'(P)) ? 4'(count_total - 6'(P)) : count_total[3:0];
 
   logic [MERGE_BITS-1:0] state_next;
 
@@ -823,7 +747,6 @@ module csirx_engine #(
     end
     state_next[OPEN] = ~line_end & (state[OPEN] | long_begin);
     state_next[RESIDUE +: 4] = line_end ? 4'd0 : residue_next;
-    state_next[COUNT +: 4] = line_end ? 4'd0 : count_next;
   end
 
   // Per-port discard of a packet's remaining beats
@@ -851,7 +774,6 @@ module csirx_engine #(
   logic [4:0]   e2_payload;
   logic [3:0]   e2_residue;
   logic [4:0]   e2_components;
-  logic         e2_end_follows;
   logic         e2_line_end;
   logic         e2_terminate;
   logic         e2_frame_start;
@@ -890,7 +812,6 @@ module csirx_engine #(
     e2_payload <= active ? e1_payload : 5'd0;
     e2_residue <= residue;
     e2_components <= components;
-    e2_end_follows <= split & hold_allowed;
     e2_line_end <= line_end;
     e2_terminate <= terminate;
     e2_frame_start <= frame_start;
@@ -1101,6 +1022,12 @@ module csirx_engine #(
   logic [48:0]  word_user;
   logic         word_first;
   logic [7:0]   word_stamp;
+  logic         word_second;
+  logic [255:0] second_data;
+  logic [4:0]   second_keep;
+  logic [48:0]  second_user;
+  logic         next_valid;
+  logic         next_second;
 
   csirx_out_pack #(
     .PIXEL_LANES (P)
@@ -1109,7 +1036,6 @@ module csirx_engine #(
     .rst              (rst),
     .slot_valid       (e2_valid),
     .slot_components  (e2_components),
-    .slot_end_follows (e2_end_follows),
     .slot_line_end    (e2_line_end),
     .slot_terminate   (e2_terminate),
     .slot_frame_start (e2_frame_start),
@@ -1134,6 +1060,8 @@ module csirx_engine #(
     .hit_e6           (hit_e6),
     .word_view        (word_view),
     .partial_out      (partial_out),
+    .next_valid       (next_valid),
+    .next_second      (next_second),
     .word_valid       (word_valid),
     .word_line        (word_line),
     .word_data        (word_data),
@@ -1141,7 +1069,11 @@ module csirx_engine #(
     .word_last        (word_last),
     .word_user        (word_user),
     .word_first       (word_first),
-    .word_stamp       (word_stamp)
+    .word_stamp       (word_stamp),
+    .word_second      (word_second),
+    .second_data      (second_data),
+    .second_keep      (second_keep),
+    .second_user      (second_user)
   );
 
   csirx_out_stage u_out_stage (
@@ -1155,6 +1087,12 @@ module csirx_engine #(
     .word_user      (word_user),
     .word_first     (word_first),
     .word_stamp     (word_stamp),
+    .word_second    (word_second),
+    .second_data    (second_data),
+    .second_keep    (second_keep),
+    .second_user    (second_user),
+    .next_valid     (next_valid),
+    .next_second    (next_second),
     .cycle          (cycle),
     .out_hold       (out_hold),
     .out_hold_next  (out_hold_next),
@@ -1180,7 +1118,7 @@ module csirx_engine #(
       open_line <= '0;
     end else begin
       if (word_valid && word_line) begin
-        open_line[e6_ctx] <= ~word_last;
+        open_line[e6_ctx] <= ~(word_last | word_second);
       end
       if (invalidate) begin
         open_line[16*seq_port +: 16] <= '0;

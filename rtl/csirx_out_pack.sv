@@ -1,9 +1,8 @@
 // Output packer, stages E3 to E6. E3 counts the components in the context's partial word
-// and decides what each slot emits (one word at most), E5 rotates the slot's components
-// to that count, and E6 merges them with the partial word. A line's last beat usually
-// ends the line in its own slot. One that makes two words, or leaves whole groups in the
-// residue, gets a line end slot right behind it, and a word it fills exactly is held as a
-// full partial word for that slot, so that it carries m_axis_tlast.
+// and decides what each slot emits, E5 rotates the slot's components to that count, and
+// E6 merges them with the partial word. A slot emits one word, except a line end whose
+// components run past a whole word: it emits the full word and, beside it, the rest of
+// the rotated components as the line's last word, which the output stage queues behind.
 module csirx_out_pack #(
   parameter int PIXEL_LANES = 16
 ) (
@@ -13,7 +12,6 @@ module csirx_out_pack #(
   // slot from E2
   input  logic                      slot_valid,
   input  logic [4:0]                slot_components,
-  input  logic                      slot_end_follows,
   input  logic                      slot_line_end,
   input  logic                      slot_terminate,
   input  logic                      slot_frame_start,
@@ -45,7 +43,11 @@ module csirx_out_pack #(
   input  logic [16*PIXEL_LANES-16:0] word_view,
   output logic [16*PIXEL_LANES-16:0] partial_out,
 
-  // E6 word
+  // words arriving at E6 in the next moving cycle
+  output logic                      next_valid,
+  output logic                      next_second,
+
+  // E6 word, and the line's last word when a line end makes two
   output logic                      word_valid,
   output logic                      word_line,
   output logic [255:0]              word_data,
@@ -53,7 +55,11 @@ module csirx_out_pack #(
   output logic                      word_last,
   output logic [48:0]               word_user,
   output logic                      word_first,
-  output logic [7:0]                word_stamp
+  output logic [7:0]                word_stamp,
+  output logic                      word_second,
+  output logic [255:0]              second_data,
+  output logic [4:0]                second_keep,
+  output logic [48:0]               second_user
 );
 
   localparam int P = PIXEL_LANES;
@@ -98,6 +104,7 @@ module csirx_out_pack #(
   logic [4:0] count_next;
   logic       emitted_next;
   logic       line_start;
+  logic       second;
 
   always_comb begin
     emit = 1'b0;
@@ -108,42 +115,37 @@ module csirx_out_pack #(
     count_next = base;
     emitted_next = base_emitted;
     line_start = 1'b0;
+    second = 1'b0;
 
     if (slot_frame_start | slot_frame_end) begin
       emit = 1'b1;
     end else if (slot_line_end) begin
-      // A line's last beat that makes one word ends the line itself
       emit = 1'b1;
       keep = slot_terminate ? 5'd0 : total[4:0];
       if (slot_components != 5'd0) begin
         from_partial = base;
         rotate = base[3:0];
       end
+
+      // Two words: the rest of the components stay rotated in the partial word register
+      if (total > 6'(P)) begin
+        keep = 5'(P);
+        take_rotated = 1'b1;
+        second = 1'b1;
+      end
       count_next = 5'd0;
       emitted_next = 1'b0;
-      line_start = ~base_emitted;
-    end else if (base == 5'(P)) begin
-      // held word leaves, the new components start a partial word
-      emit = 1'b1;
-      keep = 5'(P);
-      take_rotated = 1'b1;
-      count_next = slot_components;
-      emitted_next = 1'b1;
       line_start = ~base_emitted;
     end else begin
       from_partial = base;
       rotate = base[3:0];
       if (total >= 6'(P)) begin
-        if (slot_end_follows && total == 6'(P)) begin
-          count_next = 5'(P);
-        end else begin
-          emit = 1'b1;
-          keep = 5'(P);
-          take_rotated = 1'b1;
-          count_next = 5'(total - 6'(P));
-          emitted_next = 1'b1;
-          line_start = ~base_emitted;
-        end
+        emit = 1'b1;
+        keep = 5'(P);
+        take_rotated = 1'b1;
+        count_next = 5'(total - 6'(P));
+        emitted_next = 1'b1;
+        line_start = ~base_emitted;
       end else begin
         count_next = total[4:0];
       end
@@ -155,6 +157,8 @@ module csirx_out_pack #(
   logic        e3_line;
   logic [4:0]  e3_keep;
   logic        e3_last;
+  logic        e3_second;
+  logic [4:0]  e3_second_keep;
   logic [4:0]  e3_from_partial;
   logic        e3_take_rotated;
   logic [3:0]  e3_rotate;
@@ -170,8 +174,10 @@ module csirx_out_pack #(
   always_ff @(posedge clk) begin
     if (rst) begin
       e3_emit <= 1'b0;
+      e3_second <= 1'b0;
     end else begin
       e3_emit <= slot_valid & emit;
+      e3_second <= slot_valid & second;
     end
   end
 
@@ -181,7 +187,8 @@ module csirx_out_pack #(
     e3_first_after <= first & ~emit;
     e3_line <= ~(slot_frame_start | slot_frame_end);
     e3_keep <= keep;
-    e3_last <= slot_line_end;
+    e3_last <= slot_line_end & ~second;
+    e3_second_keep <= 5'(total - 6'(P));
     e3_from_partial <= from_partial;
     e3_take_rotated <= take_rotated;
     e3_rotate <= rotate;
@@ -199,6 +206,8 @@ module csirx_out_pack #(
   logic        e4_line;
   logic [4:0]  e4_keep;
   logic        e4_last;
+  logic        e4_second;
+  logic [4:0]  e4_second_keep;
   logic [4:0]  e4_from_partial;
   logic        e4_take_rotated;
   logic [3:0]  e4_rotate;
@@ -214,8 +223,10 @@ module csirx_out_pack #(
   always_ff @(posedge clk) begin
     if (rst) begin
       e4_emit <= 1'b0;
+      e4_second <= 1'b0;
     end else begin
       e4_emit <= e3_emit;
+      e4_second <= e3_second;
     end
   end
 
@@ -225,6 +236,7 @@ module csirx_out_pack #(
     e4_line <= e3_line;
     e4_keep <= e3_keep;
     e4_last <= e3_last;
+    e4_second_keep <= e3_second_keep;
     e4_from_partial <= e3_from_partial;
     e4_take_rotated <= e3_take_rotated;
     e4_rotate <= e3_rotate;
@@ -260,11 +272,13 @@ module csirx_out_pack #(
   assign rotated = g_rotate[4].lanes;
 
   logic [15:0] e5_rotated [P];
-  logic [P-1:0] e5_mask;
+  logic [P-2:0] e5_mask;
   logic        e5_emit;
   logic        e5_line;
   logic [4:0]  e5_keep;
   logic        e5_last;
+  logic        e5_second;
+  logic [4:0]  e5_second_keep;
   logic        e5_take_rotated;
   logic        e5_first;
   logic        e5_error;
@@ -278,19 +292,24 @@ module csirx_out_pack #(
   always_ff @(posedge clk) begin
     if (rst) begin
       e5_emit <= 1'b0;
+      e5_second <= 1'b0;
     end else begin
       e5_emit <= e4_emit;
+      e5_second <= e4_second;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < P; i++) begin
       e5_rotated[i] <= rotated[16*i +: 16];
+    end
+    for (int i = 0; i < P - 1; i++) begin
       e5_mask[i] <= 5'(i) < e4_from_partial;
     end
     e5_line <= e4_line;
     e5_keep <= e4_keep;
     e5_last <= e4_last;
+    e5_second_keep <= e4_second_keep;
     e5_take_rotated <= e4_take_rotated;
     e5_first <= e4_first;
     e5_error <= e4_error | crc_error;
@@ -303,23 +322,22 @@ module csirx_out_pack #(
   end
 
   // E6 merge with the newest partial word
-  logic [15:0]      e6_partial [P];
+  logic [15:0]      e6_partial [P-1];
   logic             e6_error;
   logic [16*P-1:0]  e6_word;
-  logic [15:0] partial_sel [P];
+  logic [15:0] partial_sel [P-1];
   logic        error_sel;
   logic [15:0] merged [P];
   logic        error_line;
 
-  // The stored partial word has at most P-1 components, its top lane is only ever the
-  // held full word of the slot just before.
+  // A partial word has at most P-1 components, so the top lane is always rotated
   for (genvar i = 0; i < P; i++) begin : g_merge
     if (i < P - 1) begin : g_stored
       assign partial_sel[i] = hit_e6 ? e6_partial[i] : word_view[16*i +: 16];
+      assign merged[i] = e5_mask[i] ? partial_sel[i] : e5_rotated[i];
     end else begin : g_top
-      assign partial_sel[i] = e6_partial[i];
+      assign merged[i] = e5_rotated[i];
     end
-    assign merged[i] = e5_mask[i] ? partial_sel[i] : e5_rotated[i];
   end
 
   assign error_sel = hit_e6 ? e6_error : word_view[16*(P-1)];
@@ -328,17 +346,25 @@ module csirx_out_pack #(
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid <= 1'b0;
+      word_second <= 1'b0;
     end else begin
       word_valid <= e5_emit;
+      word_second <= e5_second;
     end
   end
 
+  logic second_error;
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < P; i++) begin
+    for (int i = 0; i < P - 1; i++) begin
       e6_partial[i] <= e5_take_rotated ? e5_rotated[i] : merged[i];
+    end
+    for (int i = 0; i < P; i++) begin
       e6_word[16*i +: 16] <= merged[i];
     end
     e6_error <= ~e5_end & error_line;
+    second_keep <= e5_second_keep;
+    second_error <= error_line;
     word_line <= e5_line;
     word_keep <= e5_keep;
     word_last <= e5_last;
@@ -348,6 +374,12 @@ module csirx_out_pack #(
   end
 
   assign word_data = 256'(e6_word);
+  assign next_valid = e5_emit;
+  assign next_second = e5_second;
+
+  // The line's last word of a two-word line end, from the partial word register
+  assign second_data = 256'(partial_out[16*P-17:0]);
+  assign second_user = {word_user[48:17], second_error, 1'b0, word_user[14:0]};
 
   // Group B write data: partial lanes 0 to P-2, then the line's error
   always_comb begin

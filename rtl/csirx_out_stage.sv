@@ -1,8 +1,9 @@
-// Output stage at the north edge: the output register with one skid entry behind it, and
-// the output port register. The port register loads whenever it is empty or
-// m_axis_tready is high. m_axis_tready goes only to the port register's clock gate, the
-// queue pointers and the registered hold, which is raised when the queue is full after
-// the edge, so that a word still on its way finds the skid entry free.
+// Output stage at the north edge: a queue of three output entries, and the output port
+// register. The port register loads whenever it is empty or m_axis_tready is high. A slot
+// brings one word, or two at a line end that makes two, and the third entry lets the
+// second word wait in the queue while the words behind it keep coming. m_axis_tready goes only
+// to the port register's clock gate, the queue pointers and the registered hold. The hold
+// is raised when the words of the slot due next would not fit after the edge.
 module csirx_out_stage (
   input  logic         clk,
   input  logic         rst,
@@ -15,6 +16,12 @@ module csirx_out_stage (
   input  logic [48:0]  word_user,
   input  logic         word_first,
   input  logic [7:0]   word_stamp,
+  input  logic         word_second,
+  input  logic [255:0] second_data,
+  input  logic [4:0]   second_keep,
+  input  logic [48:0]  second_user,
+  input  logic         next_valid,
+  input  logic         next_second,
   input  logic [7:0]   cycle,
 
   output logic         out_hold,
@@ -31,24 +38,41 @@ module csirx_out_stage (
   output logic [7:0]   perf_lat
 );
 
-  localparam int DEPTH = 2;
+  localparam int DEPTH = 3;
   localparam int ENTRY = 320;
+
+  function automatic logic [1:0] after(input logic [1:0] pointer);
+    after = (pointer == 2'(DEPTH - 1)) ? 2'd0 : pointer + 2'd1;
+  endfunction
 
   // Queue
   logic [ENTRY-1:0] entry [DEPTH];
-  logic             write_ptr;
-  logic             read_ptr;
+  logic [1:0]       write_ptr;
+  logic [1:0]       second_ptr;
+  logic [1:0]       read_ptr;
   logic [1:0]       count;
   logic [1:0]       count_next;
   logic             push;
+  logic             push_second;
   logic             load;
   logic             pop;
+  logic [1:0]       arriving;
+  logic [2:0]       demand;
 
   assign push = word_valid & ~out_hold;
+  assign push_second = push & word_second;
+  assign second_ptr = after(write_ptr);
   assign load = ~m_axis_tvalid | m_axis_tready;
   assign pop = load & (count != 2'd0);
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
-  assign out_hold_next = count_next == 2'(DEPTH);
+  assign count_next = count + {1'b0, push} + {1'b0, push_second} - {1'b0, pop};
+
+  // Words at E6 after the edge: the held slot's again, or the next slot's. The entries
+  // they need are counted before the pop, so m_axis_tready, which arrives late, only
+  // selects between the two outcomes.
+  assign arriving = out_hold ? {word_valid & word_second, word_valid & ~word_second}
+                             : {next_valid & next_second, next_valid & ~next_second};
+  assign demand = {1'b0, count} + {2'b00, push} + {2'b00, push_second} + {1'b0, arriving};
+  assign out_hold_next = pop ? (demand > 3'(DEPTH + 1)) : (demand > 3'(DEPTH));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,10 +82,10 @@ module csirx_out_stage (
       out_hold <= 1'b0;
     end else begin
       if (push) begin
-        write_ptr <= ~write_ptr;
+        write_ptr <= push_second ? after(second_ptr) : second_ptr;
       end
       if (pop) begin
-        read_ptr <= ~read_ptr;
+        read_ptr <= after(read_ptr);
       end
       count <= count_next;
       out_hold <= out_hold_next;
@@ -70,8 +94,10 @@ module csirx_out_stage (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && write_ptr == 1'(i)) begin
+      if (push && write_ptr == 2'(i)) begin
         entry[i] <= {word_stamp, word_first, word_user, word_last, word_keep, word_data};
+      end else if (push_second && second_ptr == 2'(i)) begin
+        entry[i] <= {word_stamp, 1'b0, second_user, 1'b1, second_keep, second_data};
       end
     end
   end

@@ -1,12 +1,12 @@
 // Dual-clock beat FIFO of one sensor port, 64 beats.
 // The byte side writes beats and their tags and handles overflow, and its write pointer
 // reaches the core in Gray code. The core side turns granted bursts into read addresses
-// (G1), reads the macros (G2) and registers the beat in the tile read station (G3). G1
-// leaves its next slot empty after the last beat of a packet longer than one beat, for the
-// engine's line end slot. The read pointer sent back counts only beats captured at G3, so
-// a held read never frees an entry early. The core side keeps the port in reset until
-// reset-done arrives from the byte side, which only rises after byte-clock edges have
-// cleared the write pointer.
+// (G1), reads the macros (G2) and registers the beat in the tile read station (G3). When a
+// burst's last beat ends a packet, the read slot after it stays empty, which gives the
+// output a cycle for a line end's second word. The read pointer sent back counts only
+// beats captured at G3, so a held read never frees an entry early. The core side keeps
+// the port in reset until reset-done arrives from the byte side, which only rises after
+// byte-clock edges have cleared the write pointer.
 module csirx_port_fifo #(
   parameter logic [2:0] PORT = 3'd0
 ) (
@@ -30,7 +30,7 @@ module csirx_port_fifo #(
   input  logic         grant_valid,
   input  logic [2:0]   grant_port,
   input  logic [3:0]   grant_len,
-  output logic         pause,
+  input  logic [15:0]  line_sync,
   output logic         head_gap,
   output logic         tail_gap,
   output logic [6:0]   port_avail,
@@ -256,7 +256,7 @@ module csirx_port_fifo #(
   logic       first_due;
   logic       issue;
   logic [6:0] issue_next;
-  logic [1:0] next_marks;
+  logic       next_eop;
   logic       g1_first;
   logic       g2_valid;
   logic [5:0] g2_addr;
@@ -265,14 +265,20 @@ module csirx_port_fifo #(
 
   assign take = grant_valid & (grant_port == PORT) & ~stale_grant;
 
-  // After the last beat of a packet longer than one beat (a gap beat) the next read slot
-  // stays empty. The tile pauses itself inside a burst, and for a burst's last beat the
-  // arbiter waits a cycle before its next grant, told ahead by head_gap and tail_gap.
-  assign issue = ~pause & (take | (pending != 4'd0));
+  // A burst whose last beat ends a packet is followed by an empty read slot. The arbiter
+  // makes it by waiting a cycle before its next grant, told ahead by head_gap and tail_gap.
+  // On a port with line sync, a long packet that continues a line makes a word from its
+  // header beat, so words can follow a line end's second word up to the burst's end. There
+  // the slot follows every burst that ended a packet anywhere.
+  logic synced;
+  logic burst_ended;
+
+  assign synced = line_sync != 16'd0;
+  assign issue = take | (pending != 4'd0);
   assign pending_next = (take ? grant_len : pending) - {3'd0, issue};
   assign issue_next = read_issue + {6'd0, issue};
-  assign next_marks = tag_mem[issue_next[5:0]][6:5];
-  assign tail_gap = (pending == 4'd1) & ~pause & head_gap;
+  assign next_eop = tag_mem[issue_next[5:0]][5];
+  assign tail_gap = (pending == 4'd1) & (head_gap | (synced & burst_ended));
 
   // G1 read address. A grant that was already in G0 while the port was in reset is
   // never taken, because the arbiter can hold it there through a long hold.
@@ -285,8 +291,8 @@ module csirx_port_fifo #(
       first_due <= 1'b0;
       g1_ren <= 1'b0;
       g1_first <= 1'b0;
-      pause <= 1'b0;
       head_gap <= 1'b0;
+      burst_ended <= 1'b0;
     end else begin
       stale_grant <= 1'b0;
       if (take) begin
@@ -297,8 +303,10 @@ module csirx_port_fifo #(
       first_due <= (take | first_due) & ~issue;
       g1_ren <= issue;
       g1_first <= issue & (take | first_due);
-      pause <= issue & head_gap & (pending_next != 4'd0);
-      head_gap <= next_marks[0] & ~next_marks[1];
+      head_gap <= next_eop;
+      if (issue) begin
+        burst_ended <= (burst_ended & ~take) | head_gap;
+      end
     end
   end
 
