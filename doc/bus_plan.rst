@@ -39,9 +39,9 @@ placed within a cycle. With the places below the longest read segment is about 1
 a core cycle covers easily (with the platform's extraction figures a 100 um M4 run is 2 kOhm
 and 19 fF, about 20 ps of wire delay), so the spare cycle stays unused. The bench measures
 ``FIGURE grant_latency_cycles`` 5 and ``FIGURE engine_latency_cycles`` 8, the latter counted
-to the start of the cycle in which the word is taken. The read gap that a tile leaves after a
-packet's last beat delays the next grant rather than the next burst, so it uses no part of the
-grant path's reserve.
+to the start of the cycle in which the word is taken. The read gap that follows a burst ending a
+packet delays the next grant rather than the next burst, so it uses no part of the grant
+path's reserve.
 
 Station places
 --------------

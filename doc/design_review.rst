@@ -48,7 +48,8 @@ First review
      - A beat that completes one word and ends a line makes two output words, pushing later
        words of the round to 9 or 10 cycles.
      - medium
-     - The merge stage holds the engine input for one cycle when a beat will make two words.
+     - A line's last beat ends the line in its own slot, and the output stage queues the
+       second word (see E1).
      - ``unpack`` (RAW8 and RAW12 lines leaving 1 to 15 components at every burst position);
        engine latency from ``PERF_LATENCY`` in ``workload``
    * - R5
@@ -193,11 +194,11 @@ bench also checks the spacing of output words at the ports against what those bo
        (bound 9). ``PERF_LATENCY`` dropped every event near an internal hold, so neither
        latency figure saw it.
      - high
-     - A tile leaves one read slot empty after the last beat of every packet longer than one
-       beat, and the arbiter delays its next grant by one cycle after a burst that ends so,
-       so the empty slot reaches the merge stage when the second output slot needs it.
-       ``PERF_LATENCY`` leaves out only events with ``m_axis_tready`` low in the 16 cycles
-       before.
+     - The packer makes both words in the line end's own slot, and the output stage queues
+       the second one (three entries, two writes a cycle). A burst that ends a packet is
+       followed by one empty read slot, and on a port with line sync every burst that ended
+       a packet, so the queue has caught up before the next burst. ``PERF_LATENCY`` leaves
+       out only events with ``m_axis_tready`` low in the 16 cycles before.
      - ``directed`` (the review's three-port case, a frame end after a two-word line end,
        one-beat two-word line ends behind a burst's line end, ``PERF_LATENCY`` read after
        each); ``workload`` figures from ``PERF_LATENCY``
