@@ -533,15 +533,41 @@ engine input in those cycles. Both are 32-bit and wrap. The engine rate in Gbps 
 last cleared. Both count core clock edges, from the edge that registers the event's start to
 the edge that ends it:
 
-- The grant latency runs from the edge that registers a grant to the edge that registers
-  the burst's first beat at the engine input.
+- The grant latency runs from the edge at which a grant leaves the grant register to the
+  edge that registers the burst's first beat at the engine input. A grant leaves the
+  register at the edge after it is made, unless the engine holds the front end, and cycles
+  that it waits there during such a hold are not counted.
 - The engine latency runs from the edge that registers a beat at the engine input to the
   start of the cycle in which the output word that the beat completes first is taken
   (``m_axis_tvalid`` and ``m_axis_tready`` high).
 
 An event is left out when ``m_axis_tready`` was low in any of the 16 cycles before the cycle
 in which the event ends, which is the cycle whose closing edge registers the first beat, or
-the cycle in which the word is taken. Holds that the engine raises itself leave no event out.
-With ``m_axis_tready`` held high every grant latency is at most 6 and every engine latency at
-most 9. The design gives 5 and 8, and one cycle more behind a header that is replayed because
-its ECC correction changed a channel bit, or a long packet's data type or word count.
+the cycle in which the word is taken. Grant events are also left out from the cycle in which
+any port enters reset until 16 cycles have passed with no grant leaving the grant register,
+because bursts granted to a port in reset are never read. A grant latency of 0 means that no
+grant event was counted. Holds that the engine raises itself leave no other event out.
+
+With ``m_axis_tready`` held high and no contention, every grant latency is at most 6 and every
+engine latency at most 9. The design gives 5 and 8 when none of the events below occurs.
+Each of them adds cycles, and their costs add up when they come close together:
+
+- A header is replayed when its ECC correction changed a channel bit, or a long packet's data
+  type or word count. The replay holds the header stage for one cycle, so its own beat and
+  each beat waiting behind it at the engine input (at most two) take one cycle more. Two
+  replays in a row give an engine latency of 10, and three or more give 11. When the engine
+  input is full, each replay also holds the front end for a cycle, which delays every grant
+  in flight by one cycle.
+- A port reset ends each open line of the port with a word of its own, up to 16, one a cycle
+  (Clocks and resets). A beat that waits behind N such words has an engine latency of 8 + N,
+  and when the engine input is full, a grant in flight waits N cycles more.
+- A line end that makes two words queues the second one at the output, which delays each
+  later word by one cycle (engine latency 9) until a slot that makes no word.
+- When a second word is still queued as the next one is made, the output holds the engine for
+  a cycle, which adds one cycle to every beat in the engine and every grant in flight. This
+  happens when a replay takes the read gap after a burst that ends with a two-word line end,
+  and the next burst begins with one.
+
+For example, an 8-beat burst of one port that starts with four replayed headers reads a grant
+latency of 8 and an engine latency of 11, and a port reset that ends 16 open lines while
+another port's 1,500-byte line flows reads an engine latency of 24.

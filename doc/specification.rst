@@ -283,6 +283,11 @@ latency reaches 10. At 16 lanes slots without a word come often enough:
   the beats after it. On a port with line sync, every burst in which a packet ended is
   followed by a read gap.
 
+A replayed header takes a slot of its own, so a replay inside a burst that ends with a
+two-word line end can use up the read gap. When the next burst then begins with a two-word
+line end, the hold costs a cycle and the engine latency reaches 10 (run 36). The interface
+document's performance figures give the cost of replays and port-reset words.
+
 A read gap costs at most one cycle per burst, so the rate keeps to the requirement of one lost
 cycle per context switch. The plan gives a line end that makes two words a second slot. We
 do not, because whether a line end makes two words is known only at E1, so the slot would
