@@ -223,7 +223,11 @@ module csirx_engine #(
   end
 
   // The hold is registered, so it is raised as the skid entry fills and the front end
-  // stops before a third beat arrives
+  // stops before a third beat arrives. A header that will replay at E1 raises it a cycle
+  // early, so the beat behind it waits in the front end, not at E0, where its wait would
+  // add to that of a queued second word.
+  logic replay_ahead;
+
   assign level = {1'b0, head_valid} + {1'b0, skid_valid};
   assign level_next = level + {1'b0, store} - {1'b0, pop};
 
@@ -231,7 +235,7 @@ module csirx_engine #(
     if (rst) begin
       hold <= 1'b0;
     end else begin
-      hold <= out_hold_next | ((moving ? level_next : level) == 2'd2);
+      hold <= out_hold_next | ((moving ? level_next : level) == 2'd2) | (moving & replay_ahead);
     end
   end
 
@@ -413,6 +417,12 @@ module csirx_engine #(
   assign head_class = head_sop ? class_of(head_data[5:0]) : port_class[head_port];
   assign head_enabled = vc_enable[{head_port, head_ctx_vc}];
   assign head_sync = head_sop ? line_sync[{head_port, head_ctx_vc}] : port_sync[head_port];
+
+  // The replay condition of E1, taken on the head beat as it moves there
+  assign replay_ahead = take_head & head_valid & ~port_flush[head_port] & head_sop & head_corrected
+                      & ((head_vc != head_ctx_vc)
+                         | (((head_type != head_data[5:0]) | (head_count != head_data[23:8]))
+                            & (head_type >= 6'h10)));
 
   // The replayed header, with its corrected fields, all from E1 registers
   logic        replay_long;
