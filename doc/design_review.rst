@@ -225,6 +225,62 @@ bench also checks the spacing of output words at the ports against what those bo
        E0 at grant + 9 (bound 6).
      - low
      - A header is replayed only when the correction changed a channel bit, or the type or
-       word count of a long packet; short-packet headers never replay.
+       word count of a long packet, so a short-packet header replays only for a channel bit
+       (see Q3).
      - ``directed`` (corrected bits in data-type, word-count and ECC bits of those headers,
        and the same burst with clean headers)
+
+Review of the line-end output queue
+-----------------------------------
+
+Making a line end's two words in its own slot and queueing the second at the output (with the
+read gap kept only after a burst that ends a packet) changed the architecture, so it was
+reviewed from the requirements, the specification and the RTL by a reader who had no part in
+it. Each case below was run on a scratch copy of the bench against the change and against the
+commit before it (run 36).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Port 0, behind a backlog: a long RAW8 line, then a RAW8 packet of WC 26 on channel 0
+       whose header has one corrected bit in its word count, data type or channel, then a
+       frame end and a frame start, in one 4-beat burst. The replay leaves the line end
+       waiting at E0 and stamps the frame end a cycle early, and the line end's second word
+       delays it once more: engine latency 10 (9 before the change).
+     - high
+     - A header that will replay raises the front end's hold as it moves to E1, so the beat
+       behind it waits in the front end. The case reads 9.
+     - ``directed`` (the case with a clean header and with each of the three corrected bits,
+       ``PERF_LATENCY`` read after each)
+   * - Q2
+     - Port 1, with line sync and one open line, is reset while port 0 drains a backlog of
+       two-word line ends, frame ends and frame starts. The word that ends port 1's line
+       takes the engine's slot from a waiting beat, which then adds to a queued second word:
+       engine latency 10 at 14 of 21 reset times (9 before the change).
+     - medium
+     - None. A port reset behind another port's backlog is contention, outside the
+       requirements' bounds; the interface document gives the cost of each port-reset word
+       and says that the costs add up.
+     - run 36's scratch cases
+   * - Q3
+     - Frame ends and frame starts of one port's burst with a corrected channel bit each:
+       the replays add up (two replays: engine latency 10, the next port's grant latency 7).
+       The same before the change.
+     - medium
+     - None. Consecutive corrected headers behind a backlog are error handling under
+       contention; the interface document gives the cost of each replay and how they add up.
+     - run 36's scratch cases
+   * - Q4
+     - A port reset that ends 16 open lines while another port streams from a backlog: engine
+       latency 23 to 24, the same before the change.
+     - medium
+     - None, as Q2; the interface document gives 8 + N for N port-reset words.
+     - run 36's scratch cases
+

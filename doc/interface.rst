@@ -553,11 +553,11 @@ engine latency at most 9. The design gives 5 and 8 when none of the events below
 Each of them adds cycles, and their costs add up when they come close together:
 
 - A header is replayed when its ECC correction changed a channel bit, or a long packet's data
-  type or word count. The replay holds the header stage for one cycle, so its own beat and
-  each beat waiting behind it at the engine input (at most two) take one cycle more. Two
-  replays in a row give an engine latency of 10, and three or more give 11. When the engine
-  input is full, each replay also holds the front end for a cycle, which delays every grant
-  in flight by one cycle.
+  type or word count. The replay holds the header stage and the front end for one cycle, so
+  the header's own words come one cycle later (engine latency 9) and every grant in flight
+  waits a cycle. Replays close together add up: when the first two, three or four headers of
+  one port's burst replay, the next port's grant latency is 7, 8 or 9 and the engine latency
+  10.
 - A port reset ends each open line of the port with a word of its own, up to 16, one a cycle
   (Clocks and resets). A beat that waits behind N such words has an engine latency of 8 + N,
   and when the engine input is full, a grant in flight waits N cycles more.
@@ -568,6 +568,6 @@ Each of them adds cycles, and their costs add up when they come close together:
   happens when a replay takes the read gap after a burst that ends with a two-word line end,
   and the next burst begins with one.
 
-For example, an 8-beat burst of one port that starts with four replayed headers reads a grant
-latency of 8 and an engine latency of 11, and a port reset that ends 16 open lines while
-another port's 1,500-byte line flows reads an engine latency of 24.
+For example, a port reset that ends 16 open lines while another port's lines flow from a
+backlog reads an engine latency of 24, and a replayed header in a burst whose line end makes
+two words, followed by a frame end, reads 9.

@@ -205,7 +205,8 @@ Stages are counted from the cycle in which a beat is registered at E0, with
    * - E0
      - 0
      - input register and one skid entry, beside the bytes left and long-packet flag of the
-       head beat's port; ``hold`` is one flop, the output hold or both entries full
+       head beat's port; ``hold`` is one flop, the output hold, both entries full, or
+       a header moving to E1 that will replay
    * - E1
      - 1
      - header ECC, payload and CRC bytes left per port, group A read from the raw channel
@@ -285,7 +286,9 @@ latency reaches 10. At 16 lanes slots without a word come often enough:
 
 A replayed header takes a slot of its own, so a replay inside a burst that ends with a
 two-word line end can use up the read gap. When the next burst then begins with a two-word
-line end, the hold costs a cycle and the engine latency reaches 10 (run 36). The interface
+line end, the output hold costs a cycle. A replay also raises the front end's hold as its
+header moves to E1, so the beat behind it waits in the front end rather than at E0, where its
+wait would add to that of a queued second word. The interface
 document's performance figures give the cost of replays and port-reset words.
 
 A read gap costs at most one cycle per burst, so the rate keeps to the requirement of one lost
