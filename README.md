@@ -15,6 +15,14 @@ output stage under the north edge.
 
 ## Targets and results
 
+This commit's RTL carries four repairs made after release 1.0 (section "RTL repairs after
+release 1.0"), which change the function at the ports, the engine's read gap and its output
+stage. They have been run on the bench and the coverage and mutants checks (run 36, commit
+7c05164) and taken through a layout trial to global routing (run 37), but not yet routed,
+signed off or run at gate level.
+Every layout, netlist and sign-off figure in the table is release 1.0's, made from the RTL of
+commit 44cf06a; the rows of the bench give both.
+
 Release 1.0 is commit 44cf06a. From a clean clone with an empty build folder, `make signoff
 SIGNOFF_ARGS="--release -j 5"` rebuilt every result and ended with `signoff run
 signoff/csirx.toml --release`: SIGNOFF PASS, 30 checks passed, with an empty pending list (run
@@ -36,15 +44,15 @@ uncertainty; the register files have a typical view only, so paths through them 
 | hold | no negative slack at every corner | +5.45 ps at FF, +11.1 ps at SS and TT, both modes | run 35 (44cf06a) | met |
 | slew | Liberty's and the SDC's limits | no pin over a slew, capacitance or fanout limit at any corner; the ECO stage's constant-net step took the byte-reset synchronizer's six reset gates (347 to 378 ps before, run 30) off a 212 um constant net; worst data pin 295.5 ps against 320 ps at SS | run 35 (44cf06a) | met |
 | port buffers | a buffer at every switching port | every digital port has one | run 35 (44cf06a) | met |
-| sustained engine rate | at least 128 Gbps | RTL 141.0 Gbps; final netlist 141.04 Gbps (gate-level workload runs) | RTL: `make bench`, run 20 (ee51cc1); final netlist: sign-off's gatesim, run 35 (44cf06a) | met |
-| RAW8 engine rate | stated per lane count | 141.2 Gbps at 16 lanes on RTL; 141.17 Gbps on the final netlist | run 20 (ee51cc1); run 35 (44cf06a) | measured |
-| grant to first beat at the engine | at most 6 cycles | 5 on RTL and on the final netlist (`PERF_LATENCY`, every event but those after `m_axis_tready` was low) | run 20 (ee51cc1); run 35 (44cf06a) | met |
-| engine input to output port | at most 9 cycles | 8 on RTL and on the final netlist (same counter) | run 20 (ee51cc1); run 35 (44cf06a) | met |
-| bench runs | all pass | all 12 runs pass, 24 of 24 items, the directed run of the engine review included | `make bench`, run 20 (ee51cc1); sign-off's bench, run 35 (44cf06a) | met |
+| sustained engine rate | at least 128 Gbps | this RTL: 142.59 Gbps on the 1 KB workload, and 128.17, 144.00 and 139.03 Gbps on RAW8 lines of WC 26, 58 and 90 from a full backlog (96.00, 115.20 and 122.75 on release 1.0's RTL); release 1.0: 141.04 Gbps on RTL and on the final netlist (gate-level workload runs) | this RTL: `make mutants`, run 36 (7c05164); release 1.0: sign-off's bench and gatesim, run 35 (44cf06a) | met on RTL; this RTL's netlist not run |
+| RAW8 engine rate | stated per lane count | 143.16 Gbps at 16 lanes on this RTL; 141.17 Gbps on release 1.0's RTL and final netlist | run 36 (7c05164); run 35 (44cf06a) | measured |
+| grant to first beat at the engine | at most 6 cycles | 5 in every bench run of this RTL and of release 1.0's final netlist (`PERF_LATENCY`, every event but those after `m_axis_tready` was low); more behind replayed headers and port resets, which the interface document states | run 36 (7c05164); run 35 (44cf06a) | met |
+| engine input to output port | at most 9 cycles | 8 in the workload of this RTL, 9 in the directed run where a frame end or a line end packet follows a two-word line end; 8 on release 1.0's RTL and final netlist (same counter); more behind replayed headers and port resets | run 36 (7c05164); run 35 (44cf06a) | met |
+| bench runs | all pass | all 12 runs pass, 24 of 24 items, with the tests of the four repairs (each fails on release 1.0's RTL) | `make mutants`, run 36 (7c05164); sign-off's bench, run 35 (44cf06a) | met |
 | gate-level bench | all pass on synthesized and final netlists | every run passes on the synthesized netlist and on run 33's final netlist (24 of 24 items) | run 35 (44cf06a) | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 caught; survivors: a reset value in the west merge station, and in control a stuck-at in the byte side's skip logic and one on the head beat's long-packet flag | `make mutants` in clean clones, runs 20 (ee51cc1) and 24 (cc852c3); sign-off's mutants, run 35 (44cf06a) | met |
-| coverage | 90% of lines and branches | 99.0% of lines, 99.0% of branches | run 35 (44cf06a) | met |
-| standard cells | about 78,000 (estimate), at most 100,000 | 80,160 after synthesis of this version (78,358 for RTL 438b96c); 93,983 placed cells in the final block with the tree, repair and tie cells (fill and tap cells aside; our count on run 33's final database); sign-off's size check counts 74,546, buffers and ties aside | run 35 (44cf06a) | met |
+| mutants | 26 of 30, 14 of 20 in control | this RTL: 29 of 30 and 18 of 20 caught; survivors: a reset value in the west merge station, and in control a stuck-at in the byte side's skip logic and the lane alignment's `settle` count without its reset (release 1.0: the same two and one on the head beat's long-packet flag) | `make mutants`, run 36 (7c05164); sign-off's mutants, run 35 (44cf06a) | met |
+| coverage | 90% of lines and branches | this RTL: 99.6% of lines, 98.3% of branches (release 1.0: 99.0%, 99.0%) | run 36 (7c05164); run 35 (44cf06a) | met |
+| standard cells | about 78,000 (estimate), at most 100,000 | 81,691 after the flow's synthesis of this RTL (run 37); release 1.0: 80,160 after synthesis (78,358 for RTL 438b96c); 93,983 placed cells in the final block with the tree, repair and tie cells (fill and tap cells aside; our count on run 33's final database); sign-off's size check counts 74,546, buffers and ties aside | run 35 (44cf06a) | met |
 | `PIXEL_LANES` | 12 to 16 | 16, the only value the RTL accepts: 12 is refused at elaboration (`make check-lanes`), since below 16 the grant bound would fail without the plan's burst-deep buffer | this version (44cf06a) | set |
 | die area | 37,650 to 38,060 um2 | 38,056 um2 (274.752 x 138.51 um), the frozen outline | run 35 (44cf06a) | met |
 | macros | 16 x 64x64 and 6 x 128x64, 5,431 um2 | 22, 5,431 um2, pins on the M4 tracks and off the M5 tracks at the floorplan (`make check-floorplan`, which fails on a macro moved off them) | run 35 (44cf06a) | met |
@@ -91,8 +99,20 @@ clean clone's synthesis, floorplan, placement and clock trees gave databases ide
 runs 32 and 35), and its ECO and final stages the same final database as run 33's (the same
 file hash; the GDS the same apart from its dates; run 35).
 
-Open (none of these is a sign-off check; each is an aim of our own or a weakness of the
-method, with its best figure and what limits it):
+Closed on RTL since the release: four repairs of faults shown at the ports (section "RTL
+repairs after release 1.0"), each with a test of the bench that fails on release 1.0's RTL, the
+reference model kept in step, the design review of the engine change (Q1 to Q4), and the
+interface document's outcomes stated where a reader had
+to guess (run 36).
+
+Open: the repaired RTL has not been laid out and signed off. Run 37's layout trial took it to
+global routing, where setup reads -24.75 ps at the end of the stage (release 1.0's run 29: +8.2
+ps), on the per-port CRC loop and the enable of the output queue's clock gate; a trial of the
+commit before the replay's hold read -110.5 ps there, so the figure moves a lot with
+placement (`runs/37-layout-trial.rst`). Routing, the ECO stage, the final stage, sign-off (with gate-level runs) and
+a new release are still to come, and until then the release's final block is of the RTL of
+commit 44cf06a. The items below are not sign-off checks; each is an aim of our own or a
+weakness of the method, with its best figure and what limits it:
 
 - The ECO stage allowed three routing attempts a round, and run 33's first round needed all
   three (6, 1 and 0 violations against held nets). It now allows five (`ECO_ATTEMPTS` in
@@ -120,15 +140,27 @@ method, with its best figure and what limits it):
 - The Liberty models carry no OCV derate, and OpenROAD's global router sees no capacity on the
   reserved tracks, so the chip's nets over the block need guides of its own (integration
   notes, section Reserved tracks).
-- Three mutants survive (runs 20, 24 and sign-off's runs 32 and 34), each with a written argument in
-  run 20's record that it changes nothing a port shows, but no proof: a reset value of the west
-  merge station that is overwritten before use, a stuck-at in the byte side's skip logic on a
-  state it never reaches, and a stuck-at on the head beat's long-packet flag, which matters
-  only for a beat already being discarded.
+- Three mutants survive in run 36, each with a written argument that it changes nothing a
+  port shows, but no proof: a reset value of the west merge station that is overwritten before
+  use and a stuck-at in the byte side's skip logic on a state it never reaches (run 20's
+  record), and the lane alignment's `settle` count without its reset, which only delays the
+  search for a burst by up to 3 byte clocks while `PORT_CFG` has not yet come back after the
+  reset (run 36's record). Release 1.0's third survivor, on the head beat's long-packet flag,
+  was not drawn in run 36.
 - The bench sees only the ports, since sign-off refuses a bench that reaches into the design,
   so the per-event latency comes from the RTL's own counter (`PERF_LATENCY`), read after each
-  directed sequence; the bench's port-level spacing check alone does not catch a missing read
-  gap.
+  directed sequence. The counter starts a grant's count when the grant leaves the grant
+  register, so cycles that a grant waits there during a hold of the engine are not counted,
+  and it leaves grant events out for 16 idle cycles after a port enters reset (interface
+  document, Performance figures; run 36).
+- Consecutive replayed headers and port-reset words take the latencies past 6 and 9 (for
+  example 8 and 11 for four replays at the start of one port's burst, an engine latency of 8 +
+  N behind N port-reset words); the interface document states the cost of each. They come
+  from error handling or a reset behind a backlog, outside the requirements' bounds without
+  contention, and no change was made for them.
+- The short-line rate of 128 Gbps on WC 26 is the goal exactly (one lost cycle per switch);
+  over 48 seeds of a scratch copy it never read less, but a measuring window that opens on a
+  switch's lost cycle could read just under it (run 36).
 
 ## Release 1.0
 
@@ -151,12 +183,32 @@ record is `runs/35-release.rst`.
   sensor-port input needs against its byte tree), DRC run on sign-off's sample of 79 of 392
   windows, and the weaknesses of the ECO stage's method.
 
+## RTL repairs after release 1.0
+
+Four faults of release 1.0's RTL were shown at the ports, and each was mended at its cause
+(run 36, commits 7239381, e07d342, 69cfc08, d5adb34 and 55a0bfe, tests merged at cafc5eb and
+55a0bfe):
+
+| fault | repair | test |
+|---|---|---|
+| a burst of 1 to 3 bytes was decoded with header bytes of the packet before | the beat packer drops a burst shorter than a header, counted nowhere | `errors` |
+| the engine lost a cycle after every multi-beat packet (96.0 Gbps on RAW8 lines of WC 26 from a full backlog) | a line end's two words are made in its own slot and the second is queued at the output; a read gap follows only a burst that ends a packet; a header that will replay holds the front end a cycle early, so a beat behind it does not wait at E0 (the design review's Q1) | `workload` |
+| an SoT error with a lane 2 or 3 byte clocks late counted twice | a dropped burst lasts 3 byte clocks past the byte that dropped it | `lanes` |
+| a counter or `PERF_CTRL` clear presented during a register reset was carried out | a clear is formed only outside the register reset | `resets` |
+
+The interface document now also states the outcomes that it had left open (sensor bursts,
+the `PORT_CFG` hand-off, what each reset keeps, counter precedence, frame and line numbers,
+and the cost of replayed headers and port-reset words in the latency figures). The layout of
+this RTL and its sign-off are open.
+
 ## RTL freeze and outline
 
 The RTL is frozen at this version. Its changes since commit 438b96c answer the engine review
 (design review, Review of the engine as built), the rtl check's memory use (the step tables
 read as arrays) and the registers that it found different (the step table's undefined entries,
-run 22); a later change needs a reason from a report, a review or a failing test.
+run 22), and since release 1.0 the four faults of section "RTL repairs after release 1.0",
+each shown by a failing test; a later change needs a reason from a report, a review or a
+failing test.
 
 The outline is the one that the floorplan document's rule gave for the RTL of commit 438b96c:
 core 272.592 x 136.35 um (631 sites a tile by 505 rows), die 274.752 x 138.51 um with the
