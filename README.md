@@ -164,7 +164,8 @@ weakness of the method, with its best figure and what limits it:
 
 ## Release 1.0
 
-Release 1.0 is commit 44cf06a (tag `v1.0`). Later commits change documents only; the release
+Release 1.0 is commit 44cf06a (tag `v1.0`). The commits after it up to 0c6eff0 change documents
+only, and later ones carry the repairs of the next section; the release
 record is `runs/35-release.rst`.
 
 - Built from a clean clone with an empty build folder by `make synth` to `make final` at
