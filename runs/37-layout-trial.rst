@@ -42,7 +42,42 @@ A scratch session that routed each trial's database again with the flow's layer 
 (not the stage's own routes) read -165 ps and -213 ps on the CRC loop, so its wires are not
 those of the stage, and those figures are not used above.
 
-What this leaves: the repaired RTL does not yet meet setup after global routing, on a path
-(the CRC loop) that release 1.0's placement met, and on the new output queue's clock-gate
-enable. Whether the CRC loop's miss comes from the engine change (a fuller north band of the
-engine) or from placement alone is not known.
+Release 1.0 built again
+-----------------------
+
+To tell the change from placement, release 1.0 (commit 44cf06a) was built again in a clean
+clone to global routing with ``make grt NUM_CORES=6`` beside run 37 (run 29 used 14 threads, so
+the databases differ). Its global routing ends at +8.20 ps setup with no TNS, as run 29's did.
+Its first repair also starts on the CRC loop (-297.0 ps at ``port_crc_value``), and it stands at
+-34.97 ps before the last repair, close to run 37's -36.15 ps, which its last repair brings to
++10.2 ps. So the CRC loop misses by as much on release 1.0's RTL before repair and is not what
+the change broke.
+
+What differs is the end: run 37's last repair stops at -5.6 ps on the enable of a copy of the
+output port register's clock gate, and the stage ends at -24.75 ps. The enable is ``~m_axis_tvalid
+| m_axis_tready | rst``, the same logic as in release 1.0, and ``m_axis_tready`` arrives 490 ps
+after the clock's mean arrival, while the gate's clock is taken early, near the tree's root.
+Placement (5% to 95% of each unit's cells on the placed database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0, built again
+     - Commit 7c05164 (run 37)
+   * - output stage
+     - 4,124 cells, x 47 to 234 um, y 116 to 137 um
+     - 6,142 cells, x 48 to 228 um, y 88 to 137 um
+   * - packer
+     - 5,941 cells, y 71 to 126 um
+     - 5,622 cells, y 85 to 112 um
+   * - CRC
+     - 3,778 cells, x 146 to 208 um, y 51 to 72 um
+     - 3,691 cells, x 160 to 212 um, y 52 to 72 um
+
+The output stage with its third entry fills a band twice as tall under the north edge, so the
+clock gate's three copies, one for each group of port registers, are farther from the
+``m_axis_tready`` pin buffer and from each other. The next layout run has to place those copies
+and the ``m_axis_tready`` buffer for this path, or build the gate's branch of the tree later;
+that is not tried here. On placement estimates, a scratch report of run 37's stage database
+gives the first copy +17.6 ps and the third +31.3 ps, so the miss comes with the routed wires.
