@@ -52,4 +52,4 @@ run,netlist,outline_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 35-release,commit 44cf06a,272.6x136.4,release 1.0: clean clone from an empty build folder through make signoff with signoff run --release: SIGNOFF PASS,6.17,0,5.45,0,0,13608,51.7,18.4,362
 36-rtl-repairs,commit cafc5eb,272.6x136.4,RTL repairs: bench and mutants; layout trial to global routing (setup after the stage's repair),-110.51,-7492.43,10.00,0,,,,,74
 37-layout-trial,commit 7c05164,272.6x136.4,layout trial of the repaired RTL to global routing (setup after the stage's repair),-24.75,-181.74,10.00,0,,,,,58
-37-release-again,commit 44cf06a,272.6x136.4,release 1.0 built again to global routing at 6 threads beside run 37 (setup after the stage's repair),8.20,0.00,10.00,0,,,,57
+37-release-again,commit 44cf06a,272.6x136.4,release 1.0 built again to global routing at 6 threads beside run 37 (setup after the stage's repair),8.20,0.00,10.00,0,,,,,57
