@@ -47,7 +47,8 @@ is in the specification (section Resets).
        emptied, its credits are cleared, its beats in flight in the engine are discarded
        with their context write-back, and its 16 contexts become invalid. A packet of port N
        that has already put words on the output is ended by one word with no bytes kept,
-       ``m_axis_tlast`` and the packet error flag. Other ports are not affected.
+       ``m_axis_tlast`` and the packet error flag. Other ports lose no word, but their words
+       can wait behind those of the reset (section Performance figures).
    * - ``core_rst_n``
      - The arbiter, the engine, every context, the output stage and every FIFO are cleared,
        and so are the error counters and the performance figures. ``m_axis_tvalid`` is low
