@@ -19,9 +19,9 @@ This commit's RTL carries four repairs made after release 1.0 (section "RTL repa
 release 1.0"), which change the function at the ports, the engine's read gap and its output
 stage. They have been run on the bench and the coverage and mutants checks (run 36, commit
 7c05164) and taken through a layout trial to global routing (run 37), but not yet routed,
-signed off or run at gate level.
-Every layout, netlist and sign-off figure in the table is release 1.0's, made from the RTL of
-commit 44cf06a; the rows of the bench give both.
+signed off or run at gate level. Every layout, netlist and sign-off figure in the table is
+release 1.0's, made from the RTL of commit 44cf06a; the rows of the bench and the cell count
+give both.
 
 Release 1.0 is commit 44cf06a. From a clean clone with an empty build folder, `make signoff
 SIGNOFF_ARGS="--release -j 5"` rebuilt every result and ended with `signoff run
