@@ -75,9 +75,14 @@ Placement (5% to 95% of each unit's cells on the placed database):
      - 3,778 cells, x 146 to 208 um, y 51 to 72 um
      - 3,691 cells, x 160 to 212 um, y 52 to 72 um
 
-The output stage with its third entry fills a band twice as tall under the north edge, so the
-clock gate's three copies, one for each group of port registers, are farther from the
-``m_axis_tready`` pin buffer and from each other. The next layout run has to place those copies
-and the ``m_axis_tready`` buffer for this path, or build the gate's branch of the tree later;
-that is not tried here. On placement estimates, a scratch report of run 37's stage database
-gives the first copy +17.6 ps and the third +31.3 ps, so the miss comes with the routed wires.
+The output stage with its third entry fills a band twice as tall under the north edge. The
+clock gate's three copies, one for each group of port registers, stand at the same places in
+both builds (x 58.9, 133.7 and 210.9 um at the north edge), but the ``m_axis_tready`` input
+buffer and the enable's OR gate sit farther from the pin (at x 120 um, y 114 um, the pin at y
+138.3 um; the release built again has them at y 120.7 um), with one more buffer ahead of the
+OR gate. In the repaired output stage ``m_axis_tready`` also drives the queue's pointers,
+count and the hold's look-ahead, and that logic pulls its driver south into the taller stage.
+The next layout run has to give the gate's enable its own short path from the pin, or take the
+gate's branch of the tree later; that is not tried here. On placement estimates, a scratch
+report of run 37's stage database gives the first copy +17.6 ps and the third +31.3 ps, so the
+miss comes with the routed wires.

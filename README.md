@@ -108,9 +108,9 @@ to guess (run 36).
 Open: the repaired RTL has not been laid out and signed off. Run 37's layout trial took it to
 global routing, where setup reads -24.75 ps at the end of the stage, against +8.20 ps for
 release 1.0's RTL built again the same way: the last repair stops on the enable of the output
-port register's clock gate, driven by `m_axis_tready`, whose copies now sit in an output stage
-twice as tall (`runs/37-layout-trial.rst`; a trial of the commit before the replay's hold read
--110.5 ps, so the figure also moves with placement). Routing, the ECO stage, the final stage, sign-off (with gate-level runs) and
+port register's clock gate, driven by `m_axis_tready`, whose input buffer the larger output
+stage pulls away from the pin (`runs/37-layout-trial.rst`; a trial of the commit before the
+replay's hold read -110.5 ps, so the figure also moves with placement). Routing, the ECO stage, the final stage, sign-off (with gate-level runs) and
 a new release are still to come, and until then the release's final block is of the RTL of
 commit 44cf06a. The items below are not sign-off checks; each is an aim of our own or a
 weakness of the method, with its best figure and what limits it:
