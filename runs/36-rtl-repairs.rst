@@ -125,7 +125,7 @@ end's hold as a header that will replay moves to E1. The directed run now checks
 a clean header and with a corrected word-count, data-type and channel bit: without the change
 it fails with 10, with it every case reads 9 (both built from the same tree).
 
-The reviewer's other scratch cases, rerun on commit 55a0bfe:
+The review's other scratch cases, run again on commit 55a0bfe:
 
 .. list-table::
    :header-rows: 1
