@@ -53,3 +53,7 @@ run,netlist,outline_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 36-rtl-repairs,commit cafc5eb,272.6x136.4,RTL repairs: bench and mutants; layout trial to global routing (setup after the stage's repair),-110.51,-7492.43,10.00,0,,,,,74
 37-layout-trial,commit 7c05164,272.6x136.4,layout trial of the repaired RTL to global routing (setup after the stage's repair),-24.75,-181.74,10.00,0,,,,,58
 37-release-again,commit 44cf06a,272.6x136.4,release 1.0 built again to global routing at 6 threads beside run 37 (setup after the stage's repair),8.20,0.00,10.00,0,,,,,57
+38-trial-grt,commit 3d8b3c4,272.6x136.4,scratch trial: run 37's tree-stage database with a buffer at the m_axis_tready pin for the port gate's enable alone; global routing (setup after the stage's repair),-33.61,-667.77,10.00,0,,,,,32
+38-route,commit 3d8b3c4,272.6x136.4,detailed routing of run 37's globally routed block (router's count; no extraction),,,,0,0,,,,192
+38-eco,commit 3d8b3c4,272.6x136.4,ECO and final stages on run 38's routed block (own extraction after),5.34,0,6.24,0,0,,,,52
+39-signoff,commit 3d8b3c4,272.6x136.4,sign-off run on run 38's final block (signoff's extraction): SIGNOFF FAIL on hold at FF and slew at 3 clock pins,5.34,0,-2.70,,0,13865,52.4,20.6,53
