@@ -368,7 +368,8 @@ proc from_port {iterm port} {
                 set driver [$candidate getInst]
             }
         }
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        # a hold delay cell (HB*) is a buffer too: hold repair can put one at a port
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
             return 0
         }
         set iterm [$driver findITerm A]
