@@ -13,82 +13,82 @@
      - Fast mean
      - Fast max
    * - ``clk_core``
-     - 8245
-     - 246
-     - 310
-     - 373
-     - 156
-     - 196
-     - 246
+     - 8558
+     - 242
+     - 284
+     - 343
+     - 153
+     - 181
+     - 227
    * - ``p0_byte_clk``
-     - 840
-     - 167
-     - 181
-     - 185
-     - 100
-     - 109
-     - 117
-   * - ``p1_byte_clk``
-     - 840
-     - 181
-     - 194
-     - 200
-     - 108
-     - 117
-     - 123
-   * - ``p2_byte_clk``
-     - 840
+     - 842
      - 171
-     - 191
-     - 204
-     - 101
-     - 117
-     - 129
-   * - ``p3_byte_clk``
-     - 840
-     - 169
-     - 187
-     - 197
-     - 101
-     - 114
+     - 189
+     - 198
+     - 102
+     - 115
      - 124
-   * - ``p4_byte_clk``
-     - 840
-     - 169
-     - 185
-     - 195
-     - 100
-     - 112
-     - 120
-   * - ``p5_byte_clk``
-     - 840
+   * - ``p1_byte_clk``
+     - 842
      - 179
-     - 203
-     - 218
-     - 105
-     - 123
-     - 133
-   * - ``p6_byte_clk``
-     - 840
-     - 180
      - 194
-     - 203
+     - 206
      - 106
      - 117
-     - 123
-   * - ``p7_byte_clk``
-     - 840
-     - 173
-     - 188
-     - 194
-     - 102
+     - 125
+   * - ``p2_byte_clk``
+     - 842
+     - 177
+     - 193
+     - 201
+     - 106
+     - 116
+     - 121
+   * - ``p3_byte_clk``
+     - 842
+     - 168
+     - 185
+     - 191
+     - 100
+     - 112
+     - 119
+   * - ``p4_byte_clk``
+     - 842
+     - 165
+     - 185
+     - 200
+     - 98
      - 113
-     - 120
+     - 125
+   * - ``p5_byte_clk``
+     - 842
+     - 183
+     - 202
+     - 226
+     - 109
+     - 123
+     - 142
+   * - ``p6_byte_clk``
+     - 842
+     - 178
+     - 195
+     - 204
+     - 105
+     - 117
+     - 125
+   * - ``p7_byte_clk``
+     - 842
+     - 175
+     - 189
+     - 194
+     - 104
+     - 113
+     - 121
    * - ``reg_clk``
      - 808
-     - 206
-     - 233
-     - 334
-     - 131
-     - 149
-     - 243
+     - 207
+     - 238
+     - 408
+     - 127
+     - 152
+     - 309
