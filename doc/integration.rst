@@ -369,11 +369,15 @@ These figures rest on estimates:
 Open items
 ----------
 
-The pin, clock insertion and scan tables, and the read-back figures, come from run 33's final
-block (``make integration-figures``, ``make check-handoff``), which the whole sign-off run 34
-signed off (SIGNOFF PASS, with an empty pending list). Release 1.0 (commit 44cf06a), the same
-flow run from a clean clone with an empty build folder, gave the same final database (the same
-file hash) and passed ``signoff run --release`` (SIGNOFF PASS, 30 checks; run 35).
+The pin, clock insertion and scan tables come from the final block of the repaired RTL (run
+38; ``make integration-figures``), on which ``make check-handoff`` also reads every view back
+with no miss (run 39). That block is not signed off: sign-off run 39 fails on hold at FF
+(-2.7 ps on one path from ``scan_in[0]``) and on the slew at three clock pins inside the block
+(both on the pending list). The other figures of this document come from run 33's final block,
+which is release 1.0's (commit 44cf06a): the whole sign-off run 34 signed it off (SIGNOFF
+PASS, with an empty pending list), and the same flow run from a clean clone with an empty build
+folder gave the same final database and passed ``signoff run --release`` (SIGNOFF PASS, 30
+checks; run 35). The pin table and the abstract are the same for both blocks.
 
 On run 13's block each scan output of the byte and register chains is driven by one buffer
 over a long wire to the west edge (``scan_out[23]``: 59 fF, a 539 ps transition at the pin at

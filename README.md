@@ -6,22 +6,26 @@ engine decodes and checks packets, keeps 128 per-channel contexts in SRAM macros
 RAW8 to RAW16, YUV422 8-bit and RGB888 onto a 256-bit AXI4-Stream output. It is one flat
 ASAP7 block with 22 register-file macros and full scan.
 
-<img src="runs/final33.png" width="360" alt="final block">
+<img src="runs/final38.png" width="360" alt="final block">
 
-The picture is the final block of run 33 on the frozen outline, the same database that release
-1.0's build made (run 35): the 16 FIFO macros along the
-south port tiles, the six context macros in the middle row, the engine around them and the
-output stage under the north edge.
+The picture is the final block of the repaired RTL (run 38) on the frozen outline: the 16 FIFO
+macros along the south port tiles, the six context macros in the middle row, the engine around
+them and the output stage under the north edge. Release 1.0's final block (run 33) is
+`runs/final33.png`.
 
 ## Targets and results
 
 This commit's RTL carries four repairs made after release 1.0 (section "RTL repairs after
 release 1.0"), which change the function at the ports, the engine's read gap and its output
 stage. They have been run on the bench and the coverage and mutants checks (run 36, commit
-7c05164) and taken through a layout trial to global routing (run 37), but not yet routed,
-signed off or run at gate level. Every layout, netlist and sign-off figure in the table is
-release 1.0's, made from the RTL of commit 44cf06a; the rows of the bench and the cell count
-give both.
+7c05164) and laid out (runs 37 and 38: synthesis to global routing in a clean clone of
+7c05164, then routing, the ECO stage and the final stage at commit 3d8b3c4, whose stage inputs
+are 7c05164's). Sign-off of that block (run 39, commit 3d8b3c4) ends SIGNOFF FAIL on two
+checks: hold at FF (-2.7 ps on one path from `scan_in[0]`) and slew at three clock pins inside
+the block (448 ps against 320 ps); every other check passes, the gate-level runs among them.
+Both misses are on the pending list, and the table after the first one gives this block's
+figures. The first table is release 1.0's, made from the RTL of commit 44cf06a; its rows of
+the bench and the cell count give both RTLs.
 
 Release 1.0 is commit 44cf06a. From a clean clone with an empty build folder, `make signoff
 SIGNOFF_ARGS="--release -j 5"` rebuilt every result and ended with `signoff run
@@ -44,7 +48,7 @@ uncertainty; the register files have a typical view only, so paths through them 
 | hold | no negative slack at every corner | +5.45 ps at FF, +11.1 ps at SS and TT, both modes | run 35 (44cf06a) | met |
 | slew | Liberty's and the SDC's limits | no pin over a slew, capacitance or fanout limit at any corner; the ECO stage's constant-net step took the byte-reset synchronizer's six reset gates (347 to 378 ps before, run 30) off a 212 um constant net; worst data pin 295.5 ps against 320 ps at SS | run 35 (44cf06a) | met |
 | port buffers | a buffer at every switching port | every digital port has one | run 35 (44cf06a) | met |
-| sustained engine rate | at least 128 Gbps | this RTL: 142.59 Gbps on the 1 KB workload, and 128.17, 144.00 and 139.03 Gbps on RAW8 lines of WC 26, 58 and 90 from a full backlog (96.00, 115.20 and 122.75 on release 1.0's RTL); release 1.0: 141.04 Gbps on RTL and on the final netlist (gate-level workload runs) | this RTL: `make mutants`, run 36 (7c05164); release 1.0: sign-off's bench and gatesim, run 35 (44cf06a) | met on RTL; this RTL's netlist not run |
+| sustained engine rate | at least 128 Gbps | this RTL: 142.59 Gbps on the 1 KB workload, and 128.17, 144.00 and 139.03 Gbps on RAW8 lines of WC 26, 58 and 90 from a full backlog (96.00, 115.20 and 122.75 on release 1.0's RTL); release 1.0: 141.04 Gbps on RTL and on the final netlist (gate-level workload runs) | this RTL: `make mutants`, run 36 (7c05164); release 1.0: sign-off's bench and gatesim, run 35 (44cf06a) | met (this RTL's final netlist: next table) |
 | RAW8 engine rate | stated per lane count | 143.16 Gbps at 16 lanes on this RTL; 141.17 Gbps on release 1.0's RTL and final netlist | run 36 (7c05164); run 35 (44cf06a) | measured |
 | grant to first beat at the engine | at most 6 cycles | 5 in every bench run of this RTL and of release 1.0's final netlist (`PERF_LATENCY`, every event but those after `m_axis_tready` was low); more behind replayed headers and port resets, which the interface document states | run 36 (7c05164); run 35 (44cf06a) | met |
 | engine input to output port | at most 9 cycles | 8 in the workload of this RTL, 9 in the directed run where a frame end or a line end packet follows a two-word line end; 8 on release 1.0's RTL and final netlist (same counter); more behind replayed headers and port resets | run 36 (7c05164); run 35 (44cf06a) | met |
@@ -62,7 +66,7 @@ uncertainty; the register files have a typical view only, so paths through them 
 | reserved M7 tracks, pins, macros, keep-outs | as planned | no shape on a reserved M7 track in run 33's final database; the check fails, naming the wire, on a planted one | `make check-routed`, `check-routed-broken`, run 35 (44cf06a) | met |
 | placement, macros, grid | sign-off checks | pass | run 35 (44cf06a) | met |
 | constraints, port skew, clock slew | sign-off checks | sdc, constrained and exceptions pass; port skew 27.6 ps against 44.45 ps (45.9 ps on run 27's block before the clock-tree stage's port-register balance); clock-pin slew at most 49.7 ps against 60 ps | run 35 (44cf06a) | met |
-| clock trees | clk_core about 300 ps, every register within 60 ps of the mean; byte clocks under 150 ps; fewer hold cells | final block, slow corner on the hand-off SPEF: clk_core 246 to 373 ps, mean 310 ps (the earliest 64 ps before the mean, the latest 63 ps after it); byte clocks 181 to 203 ps on average; reg_clk 206 to 334 ps (`doc/clock_insertion.rst`). Hold cells: 5,904 cells named by the hold repair on run 29's tree (`scripts/clock_report.tcl`; the repair's closing line says 8,442 inserted), where run 12's tree on the older netlist took 3,206: more, not fewer | `make integration-figures`, run 33's final block (29ae412); run 29's tree (1609d41) | open: spread, byte clocks, hold cells |
+| clock trees | clk_core about 300 ps, every register within 60 ps of the mean; byte clocks under 150 ps; fewer hold cells | final block, slow corner on the hand-off SPEF: clk_core 246 to 373 ps, mean 310 ps (the earliest 64 ps before the mean, the latest 63 ps after it); byte clocks 181 to 203 ps on average; reg_clk 206 to 334 ps. Hold cells: 5,904 cells named by the hold repair on run 29's tree (`scripts/clock_report.tcl`; the repair's closing line says 8,442 inserted), where run 12's tree on the older netlist took 3,206: more, not fewer. The repaired RTL's block (run 38, now in `doc/clock_insertion.rst`): clk_core 242 to 343 ps, mean 284 ps (42 ps before, 59 ps after), byte clocks 185 to 202 ps on average, reg_clk 207 to 408 ps; 6,114 hold cells on run 37's tree | `make integration-figures`, run 33's final block (29ae412) and run 38's (3d8b3c4); runs 29's (1609d41) and 37's trees (7c05164) | open: byte clocks, hold cells; spread met on run 38's block |
 | crossings, structure, size, equiv | sign-off checks | pass on the final netlist (no scan chain ends at a synchronizer's first stage) | run 35 (44cf06a) | met |
 | global routing | no overflow | no overflow (806,030 um) | run 29 (1609d41) | met |
 | detailed routing | no violation | 0 violations after 7 iterations, 3 h 20 min on 14 threads, 38.0 GB (run 29); the ECO stage's changed nets routed to 0 violations in each round, with the held nets' patches and obstructions (run 33); sign-off's routing check: 0 markers (run 32 had 89) | runs 29 (1609d41), 33 (29ae412), 35 (44cf06a) | met |
@@ -75,6 +79,23 @@ uncertainty; the register files have a typical view only, so paths through them 
 | LEF abstract | the reserved tracks marked | every reserved M7 track (1,431 on the frozen outline) free in a 0.096 um band over the whole block, the rest of M1 to M8 obstructed; its check against database and GDS passes on run 33's final block, and fails, naming the track, with one track covered | `make lef` (the committed abstract written again unchanged), `check-abstract`, `check-abstract-broken` on run 33's final block (29ae412) | met |
 | the top routes over the block unchanged | no violation, every net on its track | 0 violations, 1,431 of 1,431 crossing nets on their tracks, 50 of 50 M9 supply pins under a top strap over run 33's abstract (1,436 and 51 of 51 over run 13's); fails on the covered track | `make top-trial` (the abstract of run 33, 29ae412), `top-trial-broken` (CI) | met |
 | hand-off views | each read back by the tool that uses it | GDS, LEF, netlist, SPEF and both modes' SDC read back (both SDC with no warning); each port of the slow and fast Liberty within 0.01 ps of the flat block (tolerance 5 ps or 2%); the check fails, naming the port, on the slow model with one arc moved | `make handoff`, `check-handoff`, `check-handoff-broken` on run 33's final block (29ae412) | met |
+
+The repaired RTL's final block (run 38) and its sign-off run (run 39, `runs/39-signoff.rst`),
+the same measures as above; sign-off's timing as above:
+
+| target | limit | measured | run | status |
+|---|---|---|---|---|
+| core clock 889 ps, setup | no negative slack at sign-off | +5.34 ps at SS in `func` (TT +140.0 ps, FF +181.7 ps); the routed block before its ECO stage read -14.83 ps on its own extraction, global routing ended at -24.75 ps (run 37) | run 39 (3d8b3c4) | met |
+| hold | no negative slack at every corner | -2.7 ps at FF in both modes (`scan_in[0]` to the SI pin of `u_engine/u_out_stage/m_axis_tdata[4]`, about 100 um of wire; 2 endpoints, 3.0 ps in all); +6.0 ps at SS, +3.4 ps at TT. The ECO stage's own extraction read +6.24 ps | run 39 (3d8b3c4) | open (pending) |
+| slew | Liberty's and the SDC's limits | 3 pins over at every corner: the inputs of `reg_clk`'s leaf buffers `clkbuf_leaf_25` and `_26` (448 ps against 320 ps at SS) and one more, on a net that one repeater drives over about 150 um; the ECO stage's clock step splits only leaf nets | run 39 (3d8b3c4) | open (pending) |
+| sustained engine rate, latencies | at least 128 Gbps; 6 and 9 cycles | final netlist: 1 KB workload 142.59 and 142.79 Gbps, RAW8 lines of WC 26, 58 and 90 from a full backlog 128.17, 144.00 and 138.17 to 139.03 Gbps; grant to first beat 5, engine 8 in the workload and 9 in the directed run | sign-off's gatesim, run 39 (3d8b3c4) | met |
+| bench, gate-level bench, coverage, mutants | as above | bench 24 of 24 on RTL and on the synthesized and final netlists; 99.6% of lines, 98.3% of branches; mutants 29 of 30, 18 of 20 | run 39 (3d8b3c4) | met |
+| standard cells, area | as above | 81,669 after synthesis; 94,538 placed cells, 75,341 without buffers and ties; 13,865 um2 of cells, 52.4% utilization; SLVT 20.6% | run 39, `make check-routed` (3d8b3c4) | met |
+| port skew, clock slew, constraints | sign-off checks | port skew 24.2 ps; clock-pin slew at most 47.2 ps against 60 ps; sdc, constrained, exceptions, clocks pass | run 39 (3d8b3c4) | met |
+| routing, DRC, LVS, RTL, crossings, equiv, power, IR | sign-off checks | router's checker 0 markers; DRC 0 markers of the judged rules on the deck's sample of windows (the other windows not run); LVS, rtl, crossings, structure, equiv pass; 172.7 mW, static drop 0.98% | run 39 (3d8b3c4) | met |
+| scan, reserved tracks | as above | every one of 25 chains flushes, chain 18 alone fails when cut; 16,020 scan flops; no shape on a reserved M7 track (after the check was made to follow hold delay cells from `scan_en`, which had given 16,917 false misses) | run 39 and `make check-routed` after it (3d8b3c4) | met |
+| bus plan | as above | 5 misses: 28 of the output stage's entry registers lie below the north band (the repaired stage with its third entry fills y 88 to 137 um), and one merge-to-engine register whose sender the report's search (8 cells back) does not find | `make bus-report`, run 39 (3d8b3c4) | open |
+| hand-off views, abstract | as above | the abstract is the same file as release 1.0's; every view reads back, each Liberty port within 0.01 ps of the flat block; the abstract check passes, and each broken twin fails | run 39's views (3d8b3c4) | met |
 
 ## What is closed and what is open
 
@@ -105,14 +126,18 @@ reference model kept in step, the design review of the engine change (Q1 to Q4),
 interface document's outcomes stated where a reader had
 to guess (run 36).
 
-Open: the repaired RTL has not been laid out and signed off. Run 37's layout trial took it to
-global routing, where setup reads -24.75 ps at the end of the stage, against +8.20 ps for
-release 1.0's RTL built again the same way: the last repair stops on the enable of the output
-port register's clock gate, driven by `m_axis_tready`, whose input buffer the larger output
-stage pulls away from the pin (`runs/37-layout-trial.rst`; a trial of the commit before the
-replay's hold read -110.5 ps, so the figure also moves with placement). Routing, the ECO stage, the final stage, sign-off (with gate-level runs) and
-a new release are still to come, and until then the release's final block is of the RTL of
-commit 44cf06a. The items below are not sign-off checks; each is an aim of our own or a
+Open: the repaired RTL's block is laid out but not signed off. Run 38 routed run 37's
+global routing (which had ended at -24.75 ps: the stage's end figure moves with placement, and
+a scratch trial with a pin-side buffer for the output port gate's enable ended at -33.61 ps)
+to 0 violations, and the ECO stage brought it from -14.83 ps to +5.34 ps setup and +6.24 ps
+hold on its own extraction (`runs/38-layout.rst`). Sign-off run 39 then failed on hold at FF
+(-2.7 ps, one long wire from the `scan_in[0]` port buffer to an SI pin under the north edge)
+and on the slew at three inputs of `reg_clk` leaf buffers (448 ps), two things the ECO stage
+does not look for: its hold repair reads its own extraction, and its clock step splits only
+leaf nets. Both stand on the pending list; the next step is an ECO-stage change for each, the
+ECO and final stages again and sign-off, then a release from a clean build. Until then the
+released final block is release 1.0's, of the RTL of commit 44cf06a. The output stage's entry
+registers also miss the bus plan's north band (run 39's bus report). The items below are not sign-off checks; each is an aim of our own or a
 weakness of the method, with its best figure and what limits it:
 
 - The ECO stage allowed three routing attempts a round, and run 33's first round needed all
@@ -167,7 +192,9 @@ weakness of the method, with its best figure and what limits it:
 
 Release 1.0 is commit 44cf06a (tag `v1.0`). The commits after it up to 0c6eff0 change documents
 only, and later ones carry the repairs of the next section; the release
-record is `runs/35-release.rst`.
+record is `runs/35-release.rst`. The repaired RTL's block (runs 38 and 39) is not released:
+its sign-off fails on hold at FF and on the slew at three clock pins. It was made by the same
+flow and ECO stage as release 1.0's, so no script or patch of the release went out of use.
 
 - Built from a clean clone with an empty build folder by `make synth` to `make final` at
   `NUM_CORES=14`, then `make signoff NUM_CORES=8 SIGNOFF_ARGS="--release -j 5"`. Stage times: synthesis 3.2
@@ -200,8 +227,8 @@ Four faults of release 1.0's RTL were shown at the ports, and each was mended at
 
 The interface document now also states the outcomes that it had left open (sensor bursts,
 the `PORT_CFG` hand-off, what each reset keeps, counter precedence, frame and line numbers,
-and the cost of replayed headers and port-reset words in the latency figures). The layout of
-this RTL and its sign-off are open.
+and the cost of replayed headers and port-reset words in the latency figures). This RTL's
+block is laid out (runs 37 and 38); its sign-off fails on two checks (run 39, above).
 
 ## RTL freeze and outline
 
