@@ -18,7 +18,12 @@ The two failures
   ``scan_in[0]``'s port buffer at the west edge (2.5, 56.4 um) straight to the SI pin of
   ``u_engine/u_out_stage/m_axis_tdata[4]`` under the north edge (24.6, 136.3 um), about 100 um
   of wire. SS +6.0 ps and TT +3.4 ps. The ECO stage's own extraction read the block's worst
-  hold as +6.24 ps (run 38), so its repair had no miss there to mend.
+  hold as +6.24 ps (run 38), so its repair had no miss there to mend. Sign-off's path at FF
+  (``timing/func/FF/hold.rpt``): the input delay counts from the clock at
+  ``u_engine/e2_frame[14]`` (166.1 ps), the data takes 31.0 ps (port buffer 19.8 ps, wire
+  10.6 ps), and the capturing register, the first of chain 0 and an output port register, is
+  clocked at 186.8 ps behind the port-register balance's buffer, with 8 ps of uncertainty and
+  5 ps of hold time. The ECO stage's own reading of this path was not looked up.
 - ``electrical``: 3 pins over the 320 ps slew limit at every corner and mode, the inputs of
   ``reg_clk``'s leaf buffers ``clkbuf_leaf_25`` and ``clkbuf_leaf_26`` (448 ps at SS) and a
   third: one BUFx12f repeater, ``wire12352`` at (115.3, 51.0 um), drives the leaf buffers
