@@ -4,7 +4,7 @@ SIGNOFF_CFG := signoff/csirx.toml
 NUM_CORES ?= 8
 
 .PHONY: all ci lock bench mutants xcheck check-lanes early check-floorplan check-floorplan-broken clean signoff scan-flush \
-	scan-flush-broken check-routed check-routed-broken bus-report abstract abstract-broken lef check-abstract check-abstract-broken \
+	scan-flush-broken check-routed check-routed-broken check-routed-se-broken bus-report abstract abstract-broken lef check-abstract check-abstract-broken \
 	top-trial top-trial-broken top-trial-image
 all: final
 
@@ -78,6 +78,16 @@ check-routed-broken: $(FLOW_FINAL)
 	! CHECK_ODB=build/check_routed_broken.odb openroad -exit -no_init -threads 4 \
 		scripts/check_floorplan.tcl > build/check_routed_broken.out 2>&1
 	grep "MISS: signal net planted_reserved_wire has an M7 shape" build/check_routed_broken.out
+
+# the routed block with one scan flop's SE pin behind a planted inverter (tests/cases), which
+# check-routed must fail with that flop named
+check-routed-se-broken: $(FLOW_FINAL)
+	PLANT_IN=$(FLOW_FINAL) PLANT_OUT=build/check_routed_se_broken.odb \
+		openroad -exit -no_init tests/cases/se_cut.tcl > build/check_routed_se_broken.plant 2>&1
+	! CHECK_ODB=build/check_routed_se_broken.odb openroad -exit -no_init -threads 4 \
+		scripts/check_floorplan.tcl > build/check_routed_se_broken.out 2>&1
+	grep -F "$$(sed -n 's/^planted: \(.*\) SE behind .*/\1/p' build/check_routed_se_broken.plant) SE is not driven from scan_en" \
+		build/check_routed_se_broken.out
 
 # the routed read and output buses against the bus plan
 bus-report: $(FLOW_FINAL)

@@ -69,9 +69,10 @@ Own checks of ``make signoff``
   buffer). Run again after that change (19:30): the final database meets the floorplan and
   scan targets (52.4% utilization, SLVT 20.6% of the standard cells, 16,020 scan flops, 60
   reset synchronizer flops, 897 clock gates, no M7 shape on a reserved track).
-  ``check-routed-broken``, also after the change, fails on the planted wire. No planted case
-  has an SE pin cut off from ``scan_en``, so the SE part of the check has not been seen to
-  fail on a bad input since the change (before it, it failed here on a good one).
+  ``check-routed-broken``, also after the change, fails on the planted wire. A new twin,
+  ``make check-routed-se-broken`` (``tests/cases/se_cut.tcl``), puts one scan flop's SE pin
+  behind a planted inverter on this block; the changed check fails on it with that flop alone
+  named (19:49).
 - ``bus-report``: 5 misses. The output stage's entry registers: 28 of them (``entry[0]``'s
   bits among them) lie below the north band, where the bus plan puts the output entries; the
   repaired output stage with its third entry fills a band from y 88 to 137 um (run 37's

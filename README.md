@@ -271,6 +271,7 @@ platform (`$FLOW_HOME`), KLayout, and rumur for `make model`.
 | `make signoff` | the flow to GDS, the scan flush (and its broken-chain twin), the routed-block check (and its planted-wire twin), the bus comparison, then `signoff run` of every check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make scan-flush`, `check-routed`, `bus-report` | those own checks one at a time |
 | `make check-routed-broken` | `check-routed` on the routed database with a signal wire planted on a reserved M7 track (`tests/cases/reserved_wire.tcl`), which must fail on that wire |
+| `make check-routed-se-broken` | `check-routed` on the routed database with one scan flop's SE pin behind a planted inverter (`tests/cases/se_cut.tcl`), which must fail on that flop |
 | `make handoff` | GDS, LEF abstract, Liberty (slow, fast), netlist, SPEF, SDC and the bus plan in `build/handoff` |
 | `make abstract`, `lef` | the LEF abstract from the routed block (`flow/abstract_lef.tcl`) in `build/handoff`; `lef` also copies it to the committed `lef/csirx.lef` |
 | `make check-abstract` | the abstract held to the routed database and GDS: size, pins, free reserved tracks, the block's metal under its obstructions |
