@@ -235,8 +235,10 @@ dropped whole.
 
 A burst is dropped and counted in ``SOT_ERR`` when a used lane reports ``rx_err_sot_sync_hs``
 before every used lane has synchronized (the cycle of the last sync byte included), or when a
-used lane has not synchronized 3 byte clocks after the first. A later ``rx_err_sot_sync_hs`` in
-the burst is ignored. A burst in which no used lane synchronizes is ignored and counted
+used lane has not synchronized 3 byte clocks after the first. A lane reports
+``rx_err_sot_sync_hs`` no earlier than the byte clock of its sync byte, or of the sync byte that
+it failed to find, and that byte clock keeps to the 3 byte clocks of skew. A later
+``rx_err_sot_sync_hs`` in the burst is ignored. A burst in which no used lane synchronizes is ignored and counted
 nowhere, unless a used lane reports ``rx_err_sot_sync_hs`` in it. Used-lane activity that
 starts within 3 byte clocks after the byte clock that reported the error (or of the time-out)
 belongs to the dropped burst, so a late lane inside the allowed skew opens no second burst and
@@ -397,11 +399,12 @@ contiguous from lane 0, and both bytes of a lane are kept or neither.
 
 A frame start or frame end packet produces one word with no bytes kept, ``m_axis_tlast`` low,
 its flag set and the frame number from the packet. The line number of such a word is zero.
-Without line sync, line numbers count the channel's delivered long packets since its frame
-start, from 1, and dropped packets do not count. Until a channel's first frame start after a
-port or core reset, its frame number is 0 and its lines count from 1. With line sync, a line
-start packet produces no word but sets the line number, and the line spans every long packet up
-to the channel's line end packet. Its first word carries ``line_start``, and the line end
+A channel has one line number in both modes: a frame start and a port or core reset set it to
+0, a line start packet under line sync sets it to the packet's line number, and each long
+packet delivered without line sync adds one, so dropped packets do not count. Until a
+channel's first frame start after a port or core reset, its frame number is 0. With line sync,
+a line start packet produces no word, and the line spans every long packet up to the
+channel's line end packet. Its first word carries ``line_start``, and the line end
 produces the line's last word: the held partial word, or a word with no bytes kept when nothing
 is held. Each of a line's words carries the same port, vc, dt, frame and line fields, with line
 sync whenever the line's packets come between one line start and its line end.

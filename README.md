@@ -179,11 +179,10 @@ weakness of the method, with its best figure and what limits it:
   register, so cycles that a grant waits there during a hold of the engine are not counted,
   and it leaves grant events out for 16 idle cycles after a port enters reset (interface
   document, Performance figures; run 36).
-- Consecutive replayed headers and port-reset words take the latencies past 6 and 9 (for
-  example 8 and 11 for four replays at the start of one port's burst, an engine latency of 8 +
-  N behind N port-reset words); the interface document states the cost of each. They come
-  from error handling or a reset behind a backlog, outside the requirements' bounds without
-  contention, and no change was made for them.
+- Consecutive replayed headers and port-reset words take the latencies past 6 and 9; the
+  interface document gives the cost of each and what they add up to (Performance figures).
+  They come from error handling or a reset behind a backlog, outside the requirements' bounds
+  without contention, and no change was made for them.
 - The short-line rate of 128 Gbps on WC 26 is the goal exactly (one lost cycle per switch);
   over 48 seeds of a scratch copy it never read less, but a measuring window that opens on a
   switch's lost cycle could read just under it (run 36).
