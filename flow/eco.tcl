@@ -6,14 +6,12 @@
 # router in the same session. A second round repairs slew, setup and hold again on the
 # extraction of the changed block. The figures before, between and after are in logs/.../5_4_eco.log.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] eco_common.tcl]
+csirx_eco_open 5_route
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_propagated_clock [all_clocks]
+csirx_eco_constraints 5_4_eco_before
 set_dont_use $::env(DONT_USE_CELLS)
-source [file join [file dirname [info script]] eco_common.tcl]
-
-csirx_eco_read_spef 5_4_eco_before
 csirx_eco_figures "before the change (extracted)"
 
 remove_fillers
@@ -131,6 +129,9 @@ puts "ECO bus: [llength $::csirx_bus_over] paths over the plan's repeater count,
 csirx_eco_constant_nets $block 272e-12
 
 global_route -start_incremental
+
+# Clock nets with slow inputs (csirx_eco_clock_nets), within the same 15% slew margin
+csirx_eco_clock_nets $block 272e-12 1
 
 # Clock leaf nets with far sinks
 # On each leaf net with a flop or gate clock pin over 55 ps at the slow corner, the sinks over

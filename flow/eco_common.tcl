@@ -14,9 +14,30 @@ proc csirx_eco_extract {name} {
     write_spef $::env(RESULTS_DIR)/$name.spef
 }
 
-proc csirx_eco_read_spef {name} {
+# A saved block without constraints, as the flow's load_design reads it but for the SDC
+proc csirx_eco_open {odb} {
+    source_env_var_if_exists PLATFORM_TCL
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    read_db $::env(RESULTS_DIR)/$odb.odb
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# The extraction's SPEF for each corner, and then the constraints. The constraints come after
+# the SPEF because their port delays count from the register whose clock arrives nearest the
+# clock's mean (at_mean_arrival of the sign-off SDC library), which is picked when the SDC is
+# read, with the delays known then: with the SDC read first (the flow's load_design), run 38's
+# ECO sessions picked it on estimated wires, u_engine/e2_state[42] for clk_core, whose extracted
+# clock arrives at FF 15 ps after the mean, and read +12.8 ps of hold at FF from scan_in[0] to
+# the SI pin of u_engine/u_out_stage/m_axis_tdata[4], where sign-off, picking on the extraction,
+# read -2.7 ps (run 39). Read in this order on the same block, the path is at -2.3 ps.
+proc csirx_eco_constraints {spef} {
     foreach corner {slow fast} {
-        read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+        read_spef -corner $corner $::env(RESULTS_DIR)/$spef.spef
+    }
+    read_sdc $::env(RESULTS_DIR)/5_route.sdc
+    set_propagated_clock [all_clocks]
+    foreach {clock_pin} [lsort [array names ::clock_arrival::chosen]] {
+        puts "ECO: port delays of [lindex [split $clock_pin ,] 0] count from [lindex [split $clock_pin ,] 1]"
     }
 }
 
@@ -166,6 +187,70 @@ proc csirx_eco_constant_nets {block threshold} {
         set emptied [lsort -unique $next]
     }
     return $changed
+}
+
+# Clock nets with slow inputs: repair_design leaves clock nets alone, and a clock net that the
+# routing stage's repair left long stays slow. Run 38's block had one BUFx12f repeater
+# (wire12352) driving four reg_clk leaf buffers from x 130 to 265 um along the south edge, 47 fF
+# of wire, and sign-off read 448 ps at three of their inputs against the cells' 320 ps (run 39);
+# the leaf step of eco.tcl only looks at register clock pins. On each net of the clock tree
+# (signal type CLOCK) with an input over the threshold at the slow corner, the inputs over half
+# the threshold move behind a new buffer of the driver's master (BUFx12f_ASAP7_75t_SL for a
+# driver that is no buffer) halfway between the driver and their centre, so that the wire is
+# cut in two; the new net is a clock net too. Returns the number of nets split.
+proc csirx_eco_clock_nets {block threshold round} {
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] == 0} {
+            continue
+        }
+        set worst 0.0
+        set far {}
+        foreach iterm $loads {
+            set pin [csirx_sta_pin $iterm]
+            set vertex [lindex [$pin vertices] 0]
+            set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > $threshold / 2} {
+                lappend far $pin
+            }
+        }
+        if {$worst <= $threshold} {
+            continue
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match BUF* $master]} {
+            set master BUFx12f_ASAP7_75t_SL
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [[$driver getInst] getLocation] dx dy
+        lassign [csirx_centre $far] cx cy
+        set x [expr {($dx / double($dbu) + $cx) / 2}]
+        set y [expr {($dy / double($dbu) + $cy) / 2}]
+        set name eco_clk_r${round}_trunk_$split
+        insert_buffer -net [$net getName] -load_pins $far -buffer_cell $master -location [list $x $y] \
+            -buffer_name $name -net_name ${name}_net
+        # the resizer makes the names unique, so the new net is found at a moved input
+        set new_net [[sta::sta_to_db_pin [lindex $far 0]] getNet]
+        $new_net setSigType CLOCK
+        set buffer [[lindex [$new_net getITerms] [lsearch -exact [lmap iterm [$new_net getITerms] {$iterm isOutputSignal}] 1]] getInst]
+        puts [format "ECO clock net: %s, worst input slew %.0f ps; %d of its %d inputs behind %s (%s) at (%.1f, %.1f)" \
+            [$net getName] [expr {$worst * 1e12}] [llength $far] [llength $loads] [$buffer getName] $master $x $y]
+        incr split
+    }
+    return $split
 }
 
 # Centre of a list of pins' cells, in microns
