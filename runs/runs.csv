@@ -57,3 +57,5 @@ run,netlist,outline_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 38-route,commit 3d8b3c4,272.6x136.4,detailed routing of run 37's globally routed block (router's count; no extraction),,,,0,0,,,,192
 38-eco,commit 3d8b3c4,272.6x136.4,ECO and final stages on run 38's routed block (own extraction after),5.34,0,6.24,0,0,,,,52
 39-signoff,commit 3d8b3c4,272.6x136.4,sign-off run on run 38's final block (signoff's extraction): SIGNOFF FAIL on hold at FF and slew at 3 clock pins,5.34,0,-2.70,,0,13865,52.4,20.6,53
+40-eco,commit f4f279d,272.6x136.4,ECO and final stages again on run 38's routed block: constraints read after the extraction; clock-net split (own extraction after),9.74,0,6.24,0,0,,,,62
+41-signoff,commit 5277747,272.6x136.4,sign-off run on run 40's final block (signoff's extraction): SIGNOFF PASS,9.74,0,6.24,,0,13866,52.4,20.6,
