@@ -6,9 +6,9 @@ engine decodes and checks packets, keeps 128 per-channel contexts in SRAM macros
 RAW8 to RAW16, YUV422 8-bit and RGB888 onto a 256-bit AXI4-Stream output. It is one flat
 ASAP7 block with 22 register-file macros and full scan.
 
-<img src="runs/final38.png" width="360" alt="final block">
+<img src="runs/final40.png" width="360" alt="final block">
 
-The picture is the final block of the repaired RTL (run 38) on the frozen outline: the 16 FIFO
+The picture is the final block of the repaired RTL (run 40) on the frozen outline: the 16 FIFO
 macros along the south port tiles, the six context macros in the middle row, the engine around
 them and the output stage under the north edge. Release 1.0's final block (run 33) is
 `runs/final33.png`.
@@ -18,13 +18,11 @@ them and the output stage under the north edge. Release 1.0's final block (run 3
 This commit's RTL carries four repairs made after release 1.0 (section "RTL repairs after
 release 1.0"), which change the function at the ports, the engine's read gap and its output
 stage. They have been run on the bench and the coverage and mutants checks (run 36, commit
-7c05164) and laid out (runs 37 and 38: synthesis to global routing in a clean clone of
-7c05164, then routing, the ECO stage and the final stage at commit 3d8b3c4, whose stage inputs
-are 7c05164's). Sign-off of that block (run 39, commit 3d8b3c4) ends SIGNOFF FAIL on two
-checks: hold at FF (-2.7 ps on one path from `scan_in[0]`) and slew at three clock pins inside
-the block (448 ps against 320 ps); every other check passes, the gate-level runs among them.
-Both misses are on the pending list, and the table after the first one gives this block's
-figures. The first table is release 1.0's, made from the RTL of commit 44cf06a; its rows of
+7c05164) and laid out (runs 37, 38 and 40: synthesis to global routing in a clean clone of
+7c05164, routing at commit 3d8b3c4, whose stage inputs are 7c05164's, and the ECO and final
+stages at commit f4f279d). Sign-off of that block (run 41, commit 5277747) ends SIGNOFF PASS,
+29 checks passed, with an empty pending list; the table after the first one gives its
+figures. It is signed off but not released (section "Release 1.0"). The first table is release 1.0's, made from the RTL of commit 44cf06a; its rows of
 the bench and the cell count give both RTLs.
 
 Release 1.0 is commit 44cf06a. From a clean clone with an empty build folder, `make signoff
@@ -80,22 +78,22 @@ uncertainty; the register files have a typical view only, so paths through them 
 | the top routes over the block unchanged | no violation, every net on its track | 0 violations, 1,431 of 1,431 crossing nets on their tracks, 50 of 50 M9 supply pins under a top strap over run 33's abstract (1,436 and 51 of 51 over run 13's); fails on the covered track | `make top-trial` (the abstract of run 33, 29ae412), `top-trial-broken` (CI) | met |
 | hand-off views | each read back by the tool that uses it | GDS, LEF, netlist, SPEF and both modes' SDC read back (both SDC with no warning); each port of the slow and fast Liberty within 0.01 ps of the flat block (tolerance 5 ps or 2%); the check fails, naming the port, on the slow model with one arc moved | `make handoff`, `check-handoff`, `check-handoff-broken` on run 33's final block (29ae412) | met |
 
-The repaired RTL's final block (run 38) and its sign-off run (run 39, `runs/39-signoff.rst`),
-the same measures as above; sign-off's timing as above:
+The repaired RTL's final block (run 40, `runs/40-eco.rst`) and its sign-off run (run 41,
+`runs/41-signoff.rst`), the same measures as above; sign-off's timing as above:
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| core clock 889 ps, setup | no negative slack at sign-off | +5.34 ps at SS in `func` (TT +140.0 ps, FF +181.7 ps); the routed block before its ECO stage read -14.83 ps on its own extraction, global routing ended at -24.75 ps (run 37) | run 39 (3d8b3c4) | met |
-| hold | no negative slack at every corner | -2.7 ps at FF in both modes (`scan_in[0]` to the SI pin of `u_engine/u_out_stage/m_axis_tdata[4]`, about 100 um of wire; 2 endpoints, 3.0 ps in all); +6.0 ps at SS, +3.4 ps at TT. The ECO stage's own extraction read +6.24 ps | run 39 (3d8b3c4) | open (pending) |
-| slew | Liberty's and the SDC's limits | 3 pins over at every corner: the inputs of `reg_clk`'s leaf buffers `clkbuf_leaf_25` and `_26` (448 ps against 320 ps at SS) and one more, on a net that one repeater drives over about 150 um; the ECO stage's clock step splits only leaf nets | run 39 (3d8b3c4) | open (pending) |
-| sustained engine rate, latencies | at least 128 Gbps; 6 and 9 cycles | final netlist: 1 KB workload 142.59 and 142.79 Gbps, RAW8 lines of WC 26, 58 and 90 from a full backlog 128.17, 144.00 and 138.17 to 139.03 Gbps; grant to first beat 5, engine 8 in the workload and 9 in the directed run | sign-off's gatesim, run 39 (3d8b3c4) | met |
-| bench, gate-level bench, coverage, mutants | as above | bench 24 of 24 on RTL and on the synthesized and final netlists; 99.6% of lines, 98.3% of branches; mutants 29 of 30, 18 of 20 | run 39 (3d8b3c4) | met |
-| standard cells, area | as above | 81,669 after synthesis; 94,538 placed cells, 75,341 without buffers and ties; 13,865 um2 of cells, 52.4% utilization; SLVT 20.6% | run 39, `make check-routed` (3d8b3c4) | met |
-| port skew, clock slew, constraints | sign-off checks | port skew 24.2 ps; clock-pin slew at most 47.2 ps against 60 ps; sdc, constrained, exceptions, clocks pass | run 39 (3d8b3c4) | met |
-| routing, DRC, LVS, RTL, crossings, equiv, power, IR | sign-off checks | router's checker 0 markers; DRC 0 markers of the judged rules on the deck's sample of windows (the other windows not run); LVS, rtl, crossings, structure, equiv pass; 172.7 mW, static drop 0.98% | run 39 (3d8b3c4) | met |
-| scan, reserved tracks | as above | every one of 25 chains flushes, chain 18 alone fails when cut; 16,020 scan flops; no shape on a reserved M7 track (after the check was made to follow hold delay cells from `scan_en`, which had given 16,917 false misses) | run 39 and `make check-routed` after it (3d8b3c4) | met |
-| bus plan | as above | 5 misses: 28 of the output stage's entry registers lie below the north band (the repaired stage with its third entry fills y 88 to 137 um), and one merge-to-engine register whose sender the report's search (8 cells back) does not find | `make bus-report`, run 39 (3d8b3c4) | open |
-| hand-off views, abstract | as above | the abstract is the same file as release 1.0's; every view reads back, each Liberty port within 0.01 ps of the flat block; the abstract check passes, and each broken twin fails | run 39's views (3d8b3c4) | met |
+| core clock 889 ps, setup | no negative slack at sign-off | +9.74 ps at SS in `func` (TT +139.95 ps, FF +181.66 ps); the routed block before its ECO stage read -14.83 ps on its own extraction, global routing ended at -24.75 ps (run 37) | run 41 (5277747) | met |
+| hold | no negative slack at every corner | +6.24 ps at FF, +8.0 ps at SS, +9.2 ps at TT, both modes (run 39, before the ECO stage read its constraints after the extraction: -2.7 ps at FF) | run 41 (5277747) | met |
+| slew | Liberty's and the SDC's limits | no pin over a slew, capacitance or fanout limit at any corner; worst data pin 288.7 ps against 320 ps at SS. The ECO stage's clock-net step put one `reg_clk` trunk's far inputs (448 ps in run 39) behind a new buffer | run 41 (5277747) | met |
+| sustained engine rate, latencies | at least 128 Gbps; 6 and 9 cycles | final netlist: 1 KB workload 142.59 Gbps, RAW8 lines of WC 26, 58 and 90 from a full backlog 128.17, 144.00 and 139.03 Gbps; grant to first beat 5, engine 8 | sign-off's gatesim, run 41 (5277747) | met |
+| bench, gate-level bench, coverage, mutants | as above | bench 24 of 24 on RTL and on the synthesized and final netlists; 99.6% of lines, 98.3% of branches; mutants 29 of 30, 18 of 20 | run 41 (5277747) | met |
+| standard cells, area | as above | 81,669 after synthesis; 94,541 placed cells, 75,341 without buffers and ties; 13,866 um2 of cells, 52.4% utilization; SLVT 20.6% | run 41, its `check-routed` (5277747) | met |
+| port skew, clock slew, constraints | sign-off checks | port skew 24.2 ps; clock-pin slew at most 47.2 ps against 60 ps; sdc, constrained, exceptions, clocks pass | run 41 (5277747) | met |
+| routing, DRC, LVS, RTL, crossings, equiv, power, IR | sign-off checks | router's checker 0 markers; DRC 0 markers of the judged rules on the deck's sample of 79 windows (the other 313 not run); LVS, rtl, crossings, structure, equiv pass; 172.6 mW, static drop 0.98% | run 41 (5277747) | met |
+| scan, reserved tracks | as above | every one of 25 chains flushes, chain 18 alone fails when cut; 16,020 scan flops; no shape on a reserved M7 track, and the check fails on a planted one | run 41's own checks (5277747) | met |
+| bus plan | as above | 5 misses: 28 of the output stage's entry registers lie below the north band (the repaired stage with its third entry fills y 88 to 137 um), and one merge-to-engine register whose sender the report's search (8 cells back) does not find | `make bus-report`, run 41 (5277747) | open |
+| hand-off views, abstract | as above | the abstract is the same file as release 1.0's (`make lef` in run 41); views written by run 41's `make handoff`; `check-handoff` and the integration tables were last run on run 38's block (run 39, 3d8b3c4), not on this one | runs 39 (3d8b3c4) and 41 (5277747) | open: not run on this block |
 
 ## What is closed and what is open
 
@@ -126,18 +124,23 @@ reference model kept in step, the design review of the engine change (Q1 to Q4),
 interface document's outcomes stated where a reader had
 to guess (run 36).
 
-Open: the repaired RTL's block is laid out but not signed off. Run 38 routed run 37's
-global routing (which had ended at -24.75 ps: the stage's end figure moves with placement, and
-a scratch trial with a pin-side buffer for the output port gate's enable ended at -33.61 ps)
-to 0 violations, and the ECO stage brought it from -14.83 ps to +5.34 ps setup and +6.24 ps
-hold on its own extraction (`runs/38-layout.rst`). Sign-off run 39 then failed on hold at FF
-(-2.7 ps, one long wire from the `scan_in[0]` port buffer to an SI pin under the north edge)
-and on the slew at three inputs of `reg_clk` leaf buffers (448 ps), two things the ECO stage
-does not look for: its hold repair reads its own extraction, and its clock step splits only
-leaf nets. Both stand on the pending list; the next step is an ECO-stage change for each, the
-ECO and final stages again and sign-off, then a release from a clean build. Until then the
-released final block is release 1.0's, of the RTL of commit 44cf06a. The output stage's entry
-registers also miss the bus plan's north band (run 39's bus report). The items below are not sign-off checks; each is an aim of our own or a
+Closed since then: the repaired RTL's block is signed off (run 41, SIGNOFF PASS). Run 38 routed
+run 37's global routing (which had ended at -24.75 ps: the stage's end figure moves with
+placement, and a scratch trial with a pin-side buffer for the output port gate's enable ended
+at -33.61 ps) to 0 violations. Its first sign-off (run 39) failed on hold at FF (-2.7 ps, from
+the `scan_in[0]` port buffer to an SI pin under the north edge) and on the slew at three inputs
+of `reg_clk` leaf buffers (448 ps). The ECO stage now reads its constraints after each
+extraction, so the port delays count from a register picked on the extracted clock arrivals,
+as sign-off picks it (it had read that hold path at +12.8 ps), and splits a clock net whose inputs pass 272 ps;
+run 40 ran it again on run 38's routed block, and run 41 signed the result off with +9.74 ps
+setup and +6.24 ps hold (`runs/40-eco.rst`, `runs/41-signoff.rst`).
+
+Open: the repaired block is not released; a release is a clean build and `--release` sign-off
+(about six hours), not yet run. Until then the released final block is release 1.0's, of the
+RTL of commit 44cf06a. The output stage's entry
+registers also miss the bus plan's north band (runs 39 and 41's bus report), and `check-handoff`
+and the integration tables have not been run on run 40's block. The items below are not
+sign-off checks; each is an aim of our own or a
 weakness of the method, with its best figure and what limits it:
 
 - The ECO stage allowed three routing attempts a round, and run 33's first round needed all
@@ -191,9 +194,10 @@ weakness of the method, with its best figure and what limits it:
 
 Release 1.0 is commit 44cf06a (tag `v1.0`). The commits after it up to 0c6eff0 change documents
 only, and later ones carry the repairs of the next section; the release
-record is `runs/35-release.rst`. The repaired RTL's block (runs 38 and 39) is not released:
-its sign-off fails on hold at FF and on the slew at three clock pins. It was made by the same
-flow and ECO stage as release 1.0's, so no script or patch of the release went out of use.
+record is `runs/35-release.rst`. The repaired RTL's block (runs 38, 40 and 41) is signed off
+but not released. It was made by release 1.0's flow, with two steps added to the ECO stage
+(constraints read after the extraction, and the clock-net split); no script or patch of the
+release went out of use.
 
 - Built from a clean clone with an empty build folder by `make synth` to `make final` at
   `NUM_CORES=14`, then `make signoff NUM_CORES=8 SIGNOFF_ARGS="--release -j 5"`. Stage times: synthesis 3.2
@@ -227,7 +231,7 @@ Four faults of release 1.0's RTL were shown at the ports, and each was mended at
 The interface document now also states the outcomes that it had left open (sensor bursts,
 the `PORT_CFG` hand-off, what each reset keeps, counter precedence, frame and line numbers,
 and the cost of replayed headers and port-reset words in the latency figures). This RTL's
-block is laid out (runs 37 and 38); its sign-off fails on two checks (run 39, above).
+block is laid out (runs 37, 38 and 40) and signed off (run 41, above).
 
 ## RTL freeze and outline
 
