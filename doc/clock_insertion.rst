@@ -55,8 +55,8 @@
    * - ``p4_byte_clk``
      - 842
      - 165
-     - 185
-     - 200
+     - 186
+     - 201
      - 98
      - 113
      - 125
@@ -87,8 +87,8 @@
    * - ``reg_clk``
      - 808
      - 207
-     - 238
-     - 408
+     - 235
+     - 302
      - 127
-     - 152
-     - 309
+     - 149
+     - 208

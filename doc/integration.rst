@@ -370,10 +370,8 @@ Open items
 ----------
 
 The pin, clock insertion and scan tables come from the final block of the repaired RTL (run
-38; ``make integration-figures``), on which ``make check-handoff`` also reads every view back
-with no miss (run 39). That block is not signed off: sign-off run 39 fails on hold at FF
-(-2.7 ps on one path from ``scan_in[0]``) and on the slew at three clock pins inside the block
-(both on the pending list). The other figures of this document come from run 33's final block,
+40; ``make integration-figures``), on which ``make check-handoff`` also reads every view back
+with no miss. That block is signed off (run 41, SIGNOFF PASS) but not released. The other figures of this document come from run 33's final block,
 which is release 1.0's (commit 44cf06a): the whole sign-off run 34 signed it off (SIGNOFF
 PASS, with an empty pending list), and the same flow run from a clean clone with an empty build
 folder gave the same final database and passed ``signoff run --release`` (SIGNOFF PASS, 30

@@ -52,8 +52,7 @@ Own checks of ``make signoff``
   report's search (8 cells back) finds none of its one sender. Misses against our own bus plan,
   not sign-off checks; left open.
 
-Not run on this block: ``check-handoff``, ``integration-figures``, ``check-abstract`` and
-``top-trial``. The abstract is the same file as before; the integration tables
-(``doc/clock_insertion.rst``, ``doc/scan_chains.rst``) are run 38's block's, and the ECO
-stage's new clock buffer (one BUFx12f on a ``reg_clk`` trunk) changes that block's ``reg_clk``
-insertion figures, which were not measured again.
+After the run, on this block: ``check-handoff`` 0 misses (each Liberty port within 0.01 ps of
+the flat block), and ``integration-figures`` regenerated ``doc/clock_insertion.rst`` (``reg_clk``
+207 to 302 ps, where run 38's block read up to 408 ps; ``p4_byte_clk`` 1 ps later). Not run:
+``check-abstract`` and ``top-trial`` (the abstract is the same file as before).

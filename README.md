@@ -93,7 +93,7 @@ The repaired RTL's final block (run 40, `runs/40-eco.rst`) and its sign-off run 
 | routing, DRC, LVS, RTL, crossings, equiv, power, IR | sign-off checks | router's checker 0 markers; DRC 0 markers of the judged rules on the deck's sample of 79 windows (the other 313 not run); LVS, rtl, crossings, structure, equiv pass; 172.6 mW, static drop 0.98% | run 41 (5277747) | met |
 | scan, reserved tracks | as above | every one of 25 chains flushes, chain 18 alone fails when cut; 16,020 scan flops; no shape on a reserved M7 track, and the check fails on a planted one | run 41's own checks (5277747) | met |
 | bus plan | as above | 5 misses: 28 of the output stage's entry registers lie below the north band (the repaired stage with its third entry fills y 88 to 137 um), and one merge-to-engine register whose sender the report's search (8 cells back) does not find | `make bus-report`, run 41 (5277747) | open |
-| hand-off views, abstract | as above | the abstract is the same file as release 1.0's (`make lef` in run 41); views written by run 41's `make handoff`; `check-handoff` and the integration tables were last run on run 38's block (run 39, 3d8b3c4), not on this one | runs 39 (3d8b3c4) and 41 (5277747) | open: not run on this block |
+| hand-off views, abstract | as above | the abstract is the same file as release 1.0's (`make lef` in run 41); views written by run 41's `make handoff`; `check-handoff` after it: 0 misses, each Liberty port within 0.01 ps of the flat block; integration tables regenerated from this block (reg_clk 207 to 302 ps); `check-abstract` and `top-trial` not run again (same abstract) | run 41 and the checks after it (5277747) | met |
 
 ## What is closed and what is open
 
@@ -138,8 +138,7 @@ setup and +6.24 ps hold (`runs/40-eco.rst`, `runs/41-signoff.rst`).
 Open: the repaired block is not released; a release is a clean build and `--release` sign-off
 (about six hours), not yet run. Until then the released final block is release 1.0's, of the
 RTL of commit 44cf06a. The output stage's entry
-registers also miss the bus plan's north band (runs 39 and 41's bus report), and `check-handoff`
-and the integration tables have not been run on run 40's block. The items below are not
+registers also miss the bus plan's north band (runs 39 and 41's bus report). The items below are not
 sign-off checks; each is an aim of our own or a
 weakness of the method, with its best figure and what limits it:
 
