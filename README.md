@@ -64,7 +64,7 @@ uncertainty; the register files have a typical view only, so paths through them 
 | reserved M7 tracks, pins, macros, keep-outs | as planned | no shape on a reserved M7 track in run 33's final database; the check fails, naming the wire, on a planted one | `make check-routed`, `check-routed-broken`, run 35 (44cf06a) | met |
 | placement, macros, grid | sign-off checks | pass | run 35 (44cf06a) | met |
 | constraints, port skew, clock slew | sign-off checks | sdc, constrained and exceptions pass; port skew 27.6 ps against 44.45 ps (45.9 ps on run 27's block before the clock-tree stage's port-register balance); clock-pin slew at most 49.7 ps against 60 ps | run 35 (44cf06a) | met |
-| clock trees | clk_core about 300 ps, every register within 60 ps of the mean; byte clocks under 150 ps; fewer hold cells | final block, slow corner on the hand-off SPEF: clk_core 246 to 373 ps, mean 310 ps (the earliest 64 ps before the mean, the latest 63 ps after it); byte clocks 181 to 203 ps on average; reg_clk 206 to 334 ps. Hold cells: 5,904 cells named by the hold repair on run 29's tree (`scripts/clock_report.tcl`; the repair's closing line says 8,442 inserted), where run 12's tree on the older netlist took 3,206: more, not fewer. The repaired RTL's block (run 38, now in `doc/clock_insertion.rst`): clk_core 242 to 343 ps, mean 284 ps (42 ps before, 59 ps after), byte clocks 185 to 202 ps on average, reg_clk 207 to 408 ps; 6,114 hold cells on run 37's tree | `make integration-figures`, run 33's final block (29ae412) and run 38's (3d8b3c4); runs 29's (1609d41) and 37's trees (7c05164) | open: byte clocks, hold cells; spread met on run 38's block |
+| clock trees | clk_core about 300 ps, every register within 60 ps of the mean; byte clocks under 150 ps; fewer hold cells | final block, slow corner on the hand-off SPEF: clk_core 246 to 373 ps, mean 310 ps (the earliest 64 ps before the mean, the latest 63 ps after it); byte clocks 181 to 203 ps on average; reg_clk 206 to 334 ps. Hold cells: 5,904 cells named by the hold repair on run 29's tree (`scripts/clock_report.tcl`; the repair's closing line says 8,442 inserted), where run 12's tree on the older netlist took 3,206: more, not fewer. The repaired RTL's block (run 38; run 40's in `doc/clock_insertion.rst` has reg_clk 207 to 302 ps, the rest within 1 ps): clk_core 242 to 343 ps, mean 284 ps (42 ps before, 59 ps after), byte clocks 185 to 202 ps on average, reg_clk 207 to 408 ps; 6,114 hold cells on run 37's tree | `make integration-figures`, run 33's final block (29ae412), run 38's (3d8b3c4) and run 40's (5277747); runs 29's (1609d41) and 37's trees (7c05164) | open: byte clocks, hold cells; spread met on run 38's block |
 | crossings, structure, size, equiv | sign-off checks | pass on the final netlist (no scan chain ends at a synchronizer's first stage) | run 35 (44cf06a) | met |
 | global routing | no overflow | no overflow (806,030 um) | run 29 (1609d41) | met |
 | detailed routing | no violation | 0 violations after 7 iterations, 3 h 20 min on 14 threads, 38.0 GB (run 29); the ECO stage's changed nets routed to 0 violations in each round, with the held nets' patches and obstructions (run 33); sign-off's routing check: 0 markers (run 32 had 89) | runs 29 (1609d41), 33 (29ae412), 35 (44cf06a) | met |
