@@ -130,6 +130,9 @@ csirx_eco_constant_nets $block 272e-12
 
 global_route -start_incremental
 
+# Output entries below the north band move into it (csirx_eco_north_entries)
+csirx_eco_north_entries $block
+
 # Clock nets with slow inputs (csirx_eco_clock_nets), within the same 15% slew margin
 csirx_eco_clock_nets $block 272e-12 1
 
@@ -196,6 +199,7 @@ foreach port [all_inputs -no_clocks] {
 csirx_eco_repair 8 6
 csirx_eco_figures "after the first repair (estimates on changed nets)"
 csirx_eco_prepare $block 1
+csirx_eco_entries_check $block
 
 # the bus nets held from the repairs, freed again by eco_finish.tcl
 set file [open $::env(RESULTS_DIR)/5_4_eco_bus_held.nets w]

@@ -253,6 +253,154 @@ proc csirx_eco_clock_nets {block threshold round} {
     return $split
 }
 
+# Output entries into the north band (bus plan, Station places: the E7 output entries stand in
+# the north band above the context macros). The placer is not held to that band, and on run 38's
+# block it left 28 entry registers of bits 0 to 10 in the gap west of the first context macro,
+# up to 6 um below the macros' top. Each entry register below the top of the context macros
+# moves to the nearest free sites on a row wholly above it, in that row's orientation, a legal
+# place that the round's legalization then holds like every other old cell (csirx_eco_prepare
+# locks it, and check_placement judges it). Run after the fillers are removed and
+# incremental global routing has started, so the moved cells' nets are routed again. Returns the
+# registers moved; csirx_eco_entries_check fails the stage if one is still below the band.
+proc csirx_eco_entry_band {block} {
+    set band_bottom 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && ![regexp {^g_port} [$inst getName]]} {
+            set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+        }
+    }
+    if {$band_bottom == 0} {
+        error "ECO: no context macro, so no north band"
+    }
+    return $band_bottom
+}
+
+proc csirx_eco_entries {block} {
+    set pattern {^u_engine/u_out_stage/entry\\?\[\d\\?\]\\?\[\d+\\?\]}
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[regexp -- $pattern [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] == 0} {
+        error "ECO: no output entry register found"
+    }
+    return $found
+}
+
+proc csirx_eco_north_entries {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set band_bottom [csirx_eco_entry_band $block]
+    set low {}
+    foreach inst [csirx_eco_entries $block] {
+        if {[[$inst getBBox] yMin] < $band_bottom} {
+            lappend low $inst
+        }
+    }
+    if {[llength $low] == 0} {
+        puts "ECO entries: every output entry register lies in the north band"
+        return 0
+    }
+    # rows wholly above the band's bottom, and what stands on each
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $band_bottom} {
+            lappend rows $row
+        }
+    }
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMax] <= $band_bottom} {
+            continue
+        }
+        foreach row $rows {
+            set row_box [$row getBBox]
+            if {[$box yMin] < [$row_box yMax] && [$row_box yMin] < [$box yMax]} {
+                dict lappend taken [$row_box yMin] [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        foreach row $rows {
+            set row_box [$row getBBox]
+            if {[$box yMin] < [$row_box yMax] && [$row_box yMin] < [$box yMax]} {
+                dict lappend taken [$row_box yMin] [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set reach [expr {20 * $dbu}]
+    set moved 0
+    foreach inst $low {
+        lassign [$inst getLocation] x0 y0
+        set width [[$inst getMaster] getWidth]
+        set best ""
+        foreach row $rows {
+            set row_box [$row getBBox]
+            set y [$row_box yMin]
+            set dy [expr {abs($y - $y0)}]
+            if {$dy > $reach || ($best ne "" && $dy >= [lindex $best 0])} {
+                continue
+            }
+            set site [[$row getSite] getWidth]
+            set intervals [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+            set first [expr {max(0, ($x0 - $reach - [$row_box xMin]) / $site)}]
+            set last [expr {min(([$row_box xMax] - $width - [$row_box xMin]) / $site, ($x0 + $reach - [$row_box xMin]) / $site)}]
+            for {set k $first} {$k <= $last} {incr k} {
+                set x [expr {[$row_box xMin] + $k * $site}]
+                set cost [expr {abs($x - $x0) + $dy}]
+                if {$best ne "" && $cost >= [lindex $best 0]} {
+                    continue
+                }
+                set free 1
+                foreach interval $intervals {
+                    lassign $interval low_x high_x
+                    if {$x < $high_x && $low_x < $x + $width} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set best [list $cost $x $y [$row getOrient]]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "ECO entries: no free place in the north band within 20 um of [$inst getName]"
+        }
+        lassign $best cost x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        dict lappend taken $y [list $x [expr {$x + $width}]]
+        puts [format "ECO entries: %s moves from (%.3f, %.3f) to (%.3f, %.3f)" [$inst getName] \
+            [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr moved
+    }
+    puts "ECO entries: $moved of [llength [csirx_eco_entries $block]] output entry registers moved into the north band"
+    return $moved
+}
+
+# Fails the stage if an output entry register lies below the north band
+proc csirx_eco_entries_check {block} {
+    set band_bottom [csirx_eco_entry_band $block]
+    set low 0
+    foreach inst [csirx_eco_entries $block] {
+        if {[[$inst getBBox] yMin] < $band_bottom} {
+            puts "ECO entries: [$inst getName] lies below the north band"
+            incr low
+        }
+    }
+    if {$low > 0} {
+        error "ECO entries: $low output entry registers below the north band"
+    }
+}
+
 # Centre of a list of pins' cells, in microns
 proc csirx_centre {pins} {
     set x 0.0

@@ -83,15 +83,75 @@ proc is_register {master} {
     return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]}]
 }
 
-# Paths back from a sink pin to the given senders, through at most eight cells. senders is a
-# dictionary whose keys are instance names, or instance/pin names for macro pins. Each path is
-# {sender hops repeaters nets}, hops being the wire lengths between successive drivers.
-# Repeaters are buffers and pairs of inverters: an odd inverter restores the polarity of a
-# scan flop's QN and is logic, not a repeater.
+# Whether a sender can be reached back from a net through cells that are not registers: the
+# search of paths_back enters only such nets, so that it follows a bit through any number of
+# cells without walking the rest of the logic cone. reach is a dictionary of net names already
+# decided, kept for one receiver.
+proc reaches_sender {net senders reach_var} {
+    upvar $reach_var reach
+    set name [$net getName]
+    if {[dict exists $reach $name]} {
+        return [dict get $reach $name]
+    }
+    # a net under decision counts as not reaching, so that a loop ends
+    dict set reach $name 0
+    set found 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set master [$driver getMaster]
+        set key [$driver getName]
+        if {[$master isBlock]} {
+            set key "$key/[[$iterm getMTerm] getName]"
+        }
+        if {[dict exists $senders $key]} {
+            set found 1
+            break
+        }
+        if {[is_register $master]} {
+            continue
+        }
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"
+                    && [reaches_sender [$input getNet] $senders reach]} {
+                set found 1
+                break
+            }
+        }
+        if {$found} {
+            break
+        }
+    }
+    dict set reach $name $found
+    return $found
+}
+
+# Paths back from a sink pin to the given senders, through any number of cells that are not
+# registers. senders is a dictionary whose keys are instance names, or instance/pin names for
+# macro pins. Each path is {sender hops repeaters nets}, hops being the wire lengths between
+# successive drivers. Repeaters are buffers and pairs of inverters: an odd inverter restores
+# the polarity of a scan flop's QN and is logic, not a repeater. A search that takes more than
+# path_limit steps (BUS_PATH_LIMIT, 100000 unless set) is a miss, not a short list.
+set path_limit 100000
+if {[info exists ::env(BUS_PATH_LIMIT)]} {
+    set path_limit $::env(BUS_PATH_LIMIT)
+}
 proc paths_back {sink_net sink_at senders} {
+    global path_limit
     set found {}
+    set reach {}
+    if {![reaches_sender $sink_net $senders reach]} {
+        return $found
+    }
+    set steps 0
     set stack [list [list $sink_net $sink_at {} {0 0} {}]]
     while {[llength $stack] > 0} {
+        if {[incr steps] > $path_limit} {
+            miss "search back from net [$sink_net getName] stopped after $path_limit steps"
+            break
+        }
         set stack [lassign $stack item]
         lassign $item net at hops repeaters nets
         lappend nets $net
@@ -112,7 +172,7 @@ proc paths_back {sink_net sink_at senders} {
                 lappend found [list $key $path_hops [expr {$buffers + $inverters - $inverters % 2}] $nets]
                 continue
             }
-            if {[is_register $master] || [llength $path_hops] > 8} {
+            if {[is_register $master]} {
                 continue
             }
             lassign $repeaters buffers inverters
@@ -123,7 +183,8 @@ proc paths_back {sink_net sink_at senders} {
             }
             set count [list $buffers $inverters]
             foreach input [$driver getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"
+                        && [reaches_sender [$input getNet] $senders reach]} {
                     lappend stack [list [$input getNet] [pin_at $input] $path_hops $count $nets]
                 }
             }
