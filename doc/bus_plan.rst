@@ -85,8 +85,9 @@ that the floorplan gives them (FIFO macros 9.72 to 37.72 um, context macros 50.7
      - not fixed, but within one tile pitch of the centre line and below the context macros
      - x 102.2 to 170.4 um, below 50.76 um
    * - E7 output entries
-     - ``u_engine/u_out_stage/entry``
-     - not fixed, but in the north band above the context macros
+     - ``u_engine/u_out_stage/entry`` (960)
+     - not fixed, but in the north band above the context macros; the ECO stage moves each
+       entry register that placement leaves below the band to the nearest free sites in it
      - above 84.36 um
 
 The reasons, station by station:
@@ -107,6 +108,12 @@ The reasons, station by station:
   arbiter to the placer and hold it to one tile pitch either side.
 - The output port register drives a pin with an output delay of 445 ps, so it stands at its
   pin, and the engine's last stages follow it into the north band.
+- Placement is not held to that band. The output stage's three entries of 320 registers each
+  crowd its west end, and placement leaves a few of them beside the first context macro, a few
+  micrometres below the band. The ECO stage (``csirx_eco_north_entries`` in
+  ``flow/eco_common.tcl``) moves each of them to the nearest free sites on a row above the
+  context macros before it repairs timing, and fails if one is still below the band after the
+  round's legalization.
 
 Each fixed register takes a slot as wide as the widest scan flop (``SDFHx4``, 1.674 um), so a
 later resize never overlaps a neighbour. The merge stations and E0 take every other slot of a
@@ -210,8 +217,10 @@ What is compared
 ``scripts/bus_report.tcl`` reads the placed or routed database and reports each read bus
 (port 0 to 7) segment by segment, then the credits of each port and the output bus. For every
 receiving register it checks the place above, finds each sending register by tracing back
-from the D pin through at most eight cells, and measures the run, the repeaters and the
-stretch along that path. On a routed database it adds up the routed length of the path's nets
+from the D pin through any number of cells that are not registers, and measures the run, the
+repeaters and the stretch along every path that it finds. The trace enters only nets from
+which a sender can be reached, so it follows the bit without walking the rest of the logic
+cone; a trace that takes more than 100,000 steps is a miss. On a routed database it adds up the routed length of the path's nets
 by layer. A segment fails when a register or a bit is missing, a register stands away from its
 place, or a run, repeater count, stretch or layer share is over the plan. A database without
 routing fails as well, unless ``BUS_PLACED=1`` asks for the figures of placement alone.

@@ -254,14 +254,14 @@ proc csirx_eco_clock_nets {block threshold round} {
 }
 
 # Output entries into the north band (bus plan, Station places: the E7 output entries stand in
-# the north band above the context macros). The placer is not held to that band, and on run 38's
-# block it left 28 entry registers of bits 0 to 10 in the gap west of the first context macro,
-# up to 6 um below the macros' top. Each entry register below the top of the context macros
-# moves to the nearest free sites on a row wholly above it, in that row's orientation, a legal
-# place that the round's legalization then holds like every other old cell (csirx_eco_prepare
-# locks it, and check_placement judges it). Run after the fillers are removed and
-# incremental global routing has started, so the moved cells' nets are routed again. Returns the
-# registers moved; csirx_eco_entries_check fails the stage if one is still below the band.
+# the north band above the context macros). Placement is not held to that band and leaves a few
+# entry registers beside the first context macro, below the macros' top. Each entry register
+# below the top of the context macros moves to the nearest free sites on a row wholly above it,
+# in that row's orientation: a legal place, which the round's legalization then holds like every
+# other old cell (csirx_eco_prepare locks it, and check_placement judges it). Run after the
+# fillers are removed and incremental global routing has started, so that the moved cells' nets
+# are routed again. Returns the number of registers moved; csirx_eco_entries_check fails the
+# stage if one is still below the band.
 proc csirx_eco_entry_band {block} {
     set band_bottom 0
     foreach inst [$block getInsts] {
