@@ -337,6 +337,7 @@ proc csirx_eco_north_entries {block} {
     }
     set reach [expr {20 * $dbu}]
     set moved 0
+    set ::csirx_eco_entry_boxes {}
     foreach inst $low {
         lassign [$inst getLocation] x0 y0
         set width [[$inst getMaster] getWidth]
@@ -378,12 +379,56 @@ proc csirx_eco_north_entries {block} {
         $inst setOrient $orient
         $inst setLocation $x $y
         dict lappend taken $y [list $x [expr {$x + $width}]]
+        lappend ::csirx_eco_entry_boxes [$inst getBBox]
         puts [format "ECO entries: %s moves from (%.3f, %.3f) to (%.3f, %.3f)" [$inst getName] \
             [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         incr moved
     }
     puts "ECO entries: $moved of [llength [csirx_eco_entries $block]] output entry registers moved into the north band"
     return $moved
+}
+
+# Routed nets of other cells whose wire lies over a moved entry register on M1 or M2 or has a
+# via there that reaches M1 or M2: the detailed router, holding such a net as special wiring,
+# put the moved register's pin access on the held net's M2 track without reporting it, and
+# sign-off's LVS found 17 shorts at the moved registers (run 43). Each such net is routed
+# again with the changed nets, with guides over the gcells of its old wire. Returns the nets.
+proc csirx_eco_nets_over_entries {block reroute} {
+    set found {}
+    if {![info exists ::csirx_eco_entry_boxes] || [llength $::csirx_eco_entry_boxes] == 0} {
+        return $found
+    }
+    set margin [expr {[$block getDbUnitsPerMicron] / 10}]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $reroute [$net getName]] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set over 0
+        foreach shape [csirx_wire_shapes [$net getWire]] {
+            lassign $shape layer via x0 y0 x1 y1
+            if {$layer eq ""} {
+                if {[[$via getBottomLayer] getName] ni {M1 M2}} {
+                    continue
+                }
+            } elseif {$layer ni {M1 M2}} {
+                continue
+            }
+            foreach box $::csirx_eco_entry_boxes {
+                if {$x0 < [$box xMax] + $margin && [$box xMin] - $margin < $x1
+                        && $y0 < [$box yMax] + $margin && [$box yMin] - $margin < $y1} {
+                    set over 1
+                    break
+                }
+            }
+            if {$over} {
+                break
+            }
+        }
+        if {$over} {
+            lappend found $net
+        }
+    }
+    return $found
 }
 
 # Fails the stage if an output entry register lies below the north band
@@ -588,6 +633,13 @@ proc csirx_eco_prepare {block round} {
     if {[csirx_eco_unguided $block $reroute] > 0} {
         error "ECO: changed nets without a global route"
     }
+    foreach net [csirx_eco_nets_over_entries $block $reroute] {
+        csirx_guides_from_wire $block $net
+        odb::dbWire_destroy [$net getWire]
+        dict set reroute [$net getName] 1
+        puts "ECO entries: net [$net getName] lies over a moved entry register and is routed again"
+    }
+    set ::csirx_eco_entry_boxes {}
     puts "ECO round $round: nets to route again: [dict size $reroute]"
     set file [open $::env(RESULTS_DIR)/5_4_eco_r$round.nets w]
     foreach name [dict keys $reroute] {
