@@ -59,3 +59,5 @@ run,netlist,outline_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 39-signoff,commit 3d8b3c4,272.6x136.4,sign-off run on run 38's final block (signoff's extraction): SIGNOFF FAIL on hold at FF and slew at 3 clock pins,5.34,0,-2.70,,0,13865,52.4,20.6,53
 40-eco,commit f4f279d,272.6x136.4,ECO and final stages again on run 38's routed block: constraints read after the extraction; clock-net split (own extraction after),9.74,0,6.24,0,0,,,,62
 41-signoff,commit 5277747,272.6x136.4,sign-off run on run 40's final block (signoff's extraction): SIGNOFF PASS,9.74,0,6.24,,0,13866,52.4,20.6,
+42-eco,commit 18b2a40,272.6x136.4,ECO and final stages again on run 38's routed block: bus step on every bit's path; 28 output entry registers moved into the north band (own extraction after),9.75,0,6.26,0,0,,,,79
+43-signoff,commit 18b2a40,272.6x136.4,sign-off run on run 42's final block (signoff's extraction): SIGNOFF FAIL on routing and LVS (shorts at the moved entry registers),9.75,0,6.26,,0,13866,52.4,20.6,61

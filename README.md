@@ -22,7 +22,12 @@ stage. They have been run on the bench and the coverage and mutants checks (run 
 7c05164, routing at commit 3d8b3c4, whose stage inputs are 7c05164's, and the ECO and final
 stages at commit f4f279d). Sign-off of that block (run 41, commit 5277747) ends SIGNOFF PASS,
 29 checks passed, with an empty pending list; the table after the first one gives its
-figures. It is signed off but not released (section "Release 1.0"). The first table is release 1.0's, made from the RTL of commit 44cf06a; its rows of
+figures. It is signed off but not released (section "Release 1.0"). The flow at this commit
+differs from that block's in its ECO stage, which also moves output entry registers into the
+bus plan's north band and routes again the nets over them, and in the bus report, which now
+follows every bit: run 42 built a block with that stage (without the routing of the nets over
+the moved registers) that keeps to the bus plan, and its sign-off (run 43) failed on LVS and
+routing shorts at the moved registers; the stage as committed has not been run yet. The first table is release 1.0's, made from the RTL of commit 44cf06a; its rows of
 the bench and the cell count give both RTLs.
 
 Release 1.0 is commit 44cf06a. From a clean clone with an empty build folder, `make signoff
@@ -73,7 +78,7 @@ uncertainty; the register files have a typical view only, so paths through them 
 | DRC | no marker of the flow's deck | 0 markers of the judged rules in the deck's 79 of the die's 392 windows, the sample that sign-off draws (the other 313 windows were not run; run 32 had 27 markers in the same windows); 48,598 markers in 20 rules that stock blocks break too, which sign-off does not judge | run 35 (44cf06a) | met |
 | router's checker, opens, shorts | none | no open, no short, no rule marker on 94,511 signal nets | run 35 (44cf06a) | met |
 | power, IR drop | IR drop at most 2% of the supply | 174.9 mW on the workload (sign-off's power check, register files at the specification's estimates); static drop VDD 0.92%, VSS 1.00% at the workload's power with the macro grid | run 35 (44cf06a) | met |
-| bus plan | stations, runs, layers as planned | every segment keeps to the plan; run 32's miss (three repeaters on a path of port 4's tile station to the east merge station) is gone, since the ECO stage no longer uses hold buffers as wire repeaters | `make bus-report` in run 35 (44cf06a) | met |
+| bus plan | stations, runs, layers as planned | every segment keeps to the plan; run 32's miss (three repeaters on a path of port 4's tile station to the east merge station) is gone, since the ECO stage no longer uses hold buffers as wire repeaters. The report's search then stopped after 8 cells back; release 1.0's block has not been read with the search that follows every bit | `make bus-report` in run 35 (44cf06a) | met |
 | LEF abstract | the reserved tracks marked | every reserved M7 track (1,431 on the frozen outline) free in a 0.096 um band over the whole block, the rest of M1 to M8 obstructed; its check against database and GDS passes on run 33's final block, and fails, naming the track, with one track covered | `make lef` (the committed abstract written again unchanged), `check-abstract`, `check-abstract-broken` on run 33's final block (29ae412) | met |
 | the top routes over the block unchanged | no violation, every net on its track | 0 violations, 1,431 of 1,431 crossing nets on their tracks, 50 of 50 M9 supply pins under a top strap over run 33's abstract (1,436 and 51 of 51 over run 13's); fails on the covered track | `make top-trial` (the abstract of run 33, 29ae412), `top-trial-broken` (CI) | met |
 | hand-off views | each read back by the tool that uses it | GDS, LEF, netlist, SPEF and both modes' SDC read back (both SDC with no warning); each port of the slow and fast Liberty within 0.01 ps of the flat block (tolerance 5 ps or 2%); the check fails, naming the port, on the slow model with one arc moved | `make handoff`, `check-handoff`, `check-handoff-broken` on run 33's final block (29ae412) | met |
@@ -92,7 +97,8 @@ The repaired RTL's final block (run 40, `runs/40-eco.rst`) and its sign-off run 
 | port skew, clock slew, constraints | sign-off checks | port skew 24.2 ps; clock-pin slew at most 47.2 ps against 60 ps; sdc, constrained, exceptions, clocks pass | run 41 (5277747) | met |
 | routing, DRC, LVS, RTL, crossings, equiv, power, IR | sign-off checks | router's checker 0 markers; DRC 0 markers of the judged rules on the deck's sample of 79 windows (the other 313 not run); LVS, rtl, crossings, structure, equiv pass; 172.6 mW, static drop 0.98% | run 41 (5277747) | met |
 | scan, reserved tracks | as above | every one of 25 chains flushes, chain 18 alone fails when cut; 16,020 scan flops; no shape on a reserved M7 track, and the check fails on a planted one | run 41's own checks (5277747) | met |
-| bus plan | as above | 5 misses: 28 of the output stage's entry registers lie below the north band (the repaired stage with its third entry fills y 88 to 137 um), and one merge-to-engine register whose sender the report's search (8 cells back) does not find | `make bus-report`, run 41 (5277747) | open |
+| bus plan | as above | 5 misses: 28 of the output stage's entry registers lie below the north band, and the path of `u_engine/head[107]` from the east merge station carries 5 repeaters where the plan allows 2. Run 42's block keeps to the plan on every segment and bit, but is not signed off (row below) | `make bus-report` at 3f2e18f on run 40's block; on run 42's block (18b2a40) | open |
+| LVS and routing of the block that keeps to the bus plan | no open, short or marker | run 42's block: LVS 17 shorts, routing check 57 M2 short, 15 end-of-line and 2 corner-spacing markers, each at an entry register that its ECO stage moved into the north band (held M2 wires over the moved registers' pins); every other sign-off check passes; mend committed (b0a9b32), not yet run | sign-off run 43 (18b2a40): SIGNOFF FAIL | open |
 | hand-off views, abstract | as above | the abstract is the same file as release 1.0's (`make lef` in run 41); views written by run 41's `make handoff`; `check-handoff` after it: 0 misses, each Liberty port within 0.01 ps of the flat block; integration tables regenerated from this block (reg_clk 207 to 302 ps); `check-abstract` and `top-trial` not run again (same abstract) | run 41 and the checks after it (5277747) | met |
 
 ## What is closed and what is open
@@ -124,22 +130,22 @@ reference model kept in step, the design review of the engine change (Q1 to Q4),
 interface document's outcomes stated where a reader had
 to guess (run 36).
 
-Closed since then: the repaired RTL's block is signed off (run 41, SIGNOFF PASS). Run 38 routed
-run 37's global routing (which had ended at -24.75 ps: the stage's end figure moves with
-placement, and a scratch trial with a pin-side buffer for the output port gate's enable ended
-at -33.61 ps) to 0 violations. Its first sign-off (run 39) failed on hold at FF (-2.7 ps, from
-the `scan_in[0]` port buffer to an SI pin under the north edge) and on the slew at three inputs
-of `reg_clk` leaf buffers (448 ps). The ECO stage now reads its constraints after each
-extraction, so the port delays count from a register picked on the extracted clock arrivals,
-as sign-off picks it (it had read that hold path at +12.8 ps), and splits a clock net whose inputs pass 272 ps;
-run 40 ran it again on run 38's routed block, and run 41 signed the result off with +9.74 ps
-setup and +6.24 ps hold (`runs/40-eco.rst`, `runs/41-signoff.rst`).
+Closed since then: the repaired RTL's block is signed off (run 41, SIGNOFF PASS): run 40's
+final block, from run 38's routed block through an ECO stage that reads its constraints after
+each extraction, so that the port delays count from a register picked on the extracted clock
+arrivals as sign-off picks it, and splits a clock net with an input over 272 ps
+(`runs/40-eco.rst`, `runs/41-signoff.rst`).
 
 Open: the repaired block is not released; a release is a clean build and `--release` sign-off
 (about six hours), not yet run. Until then the released final block is release 1.0's, of the
-RTL of commit 44cf06a. The output stage's entry
-registers also miss the bus plan's north band (runs 39 and 41's bus report). The items below are not
-sign-off checks; each is an aim of our own or a
+RTL of commit 44cf06a. The signed-off block misses the bus plan in two places (28 output entry
+registers below the north band, 5 repeaters on the path of `u_engine/head[107]`). The flow at
+this commit mends both (the ECO stage's entry step and its bus step, which takes its paths
+from the report's search), and its block of run 42 keeps to the plan, but failed sign-off's
+LVS and routing checks with shorts at the moved registers (`runs/42-eco.rst`,
+`runs/43-signoff.rst`); the mend of
+that, which routes again the nets over the moved registers, is committed and not yet run. The
+other items below are not sign-off checks; each is an aim of our own or a
 weakness of the method, with its best figure and what limits it:
 
 - The ECO stage allowed three routing attempts a round, and run 33's first round needed all
